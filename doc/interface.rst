@@ -321,3 +321,28 @@ stage inverts the bit it passes on, and a chain of odd length delivers its input
 from the layout and are reported by the flow. While ``scan_en`` is high the SRAM wrappers hold every read and
 write enable off, so shifting neither reads nor writes the snapshot and log SRAMs. Capture cycles, with ``scan_en``
 low, use whatever the chains hold, so the SRAM contents are undefined after a scan test.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds dynamic quota rebalancing, which the page "Quota rebalancing (release 1.2)" specifies in full.
+Everything above holds for release 1.2 except these points:
+
+===============================  ==================================================================================
+Item                             Release 1.2
+===============================  ==================================================================================
+Admission by quota               Thread *t* is judged against its effective quota E *t* in place of QUOTA *t*, and
+                                 both threads together against QUOTA0 + QUOTA1 (the pair check).
+``rob_quota_stall[t]``           High in the cycle after thread *t* failed its own compare or the pair check.
+New quota pair                   Reaches E one core edge after the core copy, so within 6 APB cycles plus 5 core
+                                 cycles of the write.
+Registers                        BALANCE (0x024), EFFECTIVE0 (0x028) and EFFECTIVE1 (0x02C) are added. These
+                                 offsets no longer answer with ``apb_pslverr``.
+Counters                         EFFECTIVE0 and EFFECTIVE1 travel in the counter set with the occupancies and
+                                 FREE_COUNT.
+Flush contention                 Also the other thread holding more than its E after its lend was reclaimed, so
+                                 that both threads together fill QUOTA0 + QUOTA1.
+===============================  ==================================================================================
+
+With BALANCE[0] clear, release 1.2 admits exactly as release 1.1, apart from the pair check while the occupancies
+exceed a newly lowered pair. Ports, pins, timing budgets, resets and scan are unchanged.
