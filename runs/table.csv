@@ -19,3 +19,5 @@ closure_full,474f6b8,signoff,olkhon_rat,40.1,0.0,0.1,0,2,6355.8,46121,0.006,make
 closure_tree_move,0b0304c,eco,olkhon_rat,-60.3,,-1.2,,125,,,,trunk registers moved at the clock tree (clock slew 159.8 to 35.2 ps on estimates); routed to 2 markers; ECO extraction before repair; ECO rebuffered wide nets and its router stayed at 125 markers; stopped
 views_timed_outputs,99306e1,views,olkhon_rat,,,,,,,,,models of closure_full's final database with output tables timed at each load; views-check 0 failed; late clock-to-output within 0.2 ps of the block at SS and FF
 closure_second,84334b3,signoff,olkhon_rat,40.1,0.0,0.0,0,0,6355.9,46123,0.006,closure_full's stages to detailed routing (equal by content hash) then ECO with trunk registers moved and M4 gaps blocked at SRAM pins; SIGNOFF PASS with 28 checks; FF hold +0.014 ps; clock slew 47.7 ps at TT; views-check 0 failed
+release_clean,70aad7b,signoff,olkhon_rat,40.1,0.0,0.0,0,0,6355.9,46123,0.006,make signoff from an empty build folder with FLOW_THREADS=12 in 2 h 1 min; every figure equal to closure_second's; signoff FAIL on lock alone (the ECO level's locked limits were not yet in that checkout)
+eco_balance_trial,0472b1a,detail_place,olkhon_rat_balance,0.0,0.0,15.6,0,,5830.0,42471,0.000,patched RTL (before the restore rule) through the frozen flow to placement in its own folder; worst setup +33.8 ps; admission endpoints ready_state +40.9 ps against +53.0 ps in release 1.1
