@@ -237,54 +237,57 @@ bench:
 ci:
 	scripts/ci.sh
 
-# Hand-off: GDS and views of the final database
-.PHONY: gds views views-check gds-case
-VIEWS := $(B)/views
-gds_inputs := $(SETTINGS) flow/gds.tcl $(B)/final.odb
-abstract_inputs := $(OPEN) flow/abstract.tcl $(B)/final.odb
-view_constraints_inputs := $(OPEN) flow/view_constraints.tcl constraints/func.sdc constraints/shift.sdc $(B)/final.odb
-timing_model_inputs := $(OPEN) flow/timing_model.tcl flow/model_outputs.py constraints/func.sdc $(B)/final.odb
-
+# Hand-off: GDS and views of a final database, one set of rules for each
+# build folder. Release 1.2 hands off the ECO's database (make views), and
+# release 1.1's views stay buildable (make views-release-1.1).
+.PHONY: gds views views-check views-release-1.1 views-check-release-1.1 gds-case
 gds: $(B)/final.gds
-views: $(addprefix $(VIEWS)/olkhon_rat,.lef .v .sdc _shift.sdc _ss.lib _ff.lib _ss.spef _ff.spef)
 
-$(B)/gds.hash: FORCE $(B)/final.odb
-	@flow/stamp.sh $@ $(gds_inputs)
-$(B)/final.gds: $(B)/gds.hash
-	@mkdir -p $(B)/logs
-	$(OPENROAD) flow/gds.tcl > $(B)/logs/gds.log 2>&1 || (tail -20 $(B)/logs/gds.log; exit 1)
+# $(1) build folder, $(2) its target suffix
+define view_rules
+$(1)/gds.hash: FORCE $(1)/final.odb
+	@flow/stamp.sh $$@ $$(SETTINGS) flow/gds.tcl $(1)/final.odb
+$(1)/final.gds: $(1)/gds.hash
+	@mkdir -p $(1)/logs
+	FLOW_BUILD=$(1) $$(OPENROAD) flow/gds.tcl > $(1)/logs/gds.log 2>&1 || (tail -20 $(1)/logs/gds.log; exit 1)
 
-$(B)/abstract.hash: FORCE $(B)/final.odb
-	@flow/stamp.sh $@ $(abstract_inputs)
-$(VIEWS)/olkhon_rat.lef $(VIEWS)/olkhon_rat.v &: $(B)/abstract.hash
-	@mkdir -p $(B)/logs
-	$(OPENROAD) flow/abstract.tcl > $(B)/logs/abstract.log 2>&1 || (tail -20 $(B)/logs/abstract.log; exit 1)
+$(1)/abstract.hash: FORCE $(1)/final.odb
+	@flow/stamp.sh $$@ $$(OPEN) flow/abstract.tcl $(1)/final.odb
+$(1)/views/olkhon_rat.lef $(1)/views/olkhon_rat.v &: $(1)/abstract.hash
+	@mkdir -p $(1)/logs
+	FLOW_BUILD=$(1) $$(OPENROAD) flow/abstract.tcl > $(1)/logs/abstract.log 2>&1 || (tail -20 $(1)/logs/abstract.log; exit 1)
 
 # Constraints of each mode, one session each
-$(B)/view_constraints.hash: FORCE $(B)/final.odb
-	@flow/stamp.sh $@ $(view_constraints_inputs)
-$(VIEWS)/olkhon_rat.sdc $(VIEWS)/olkhon_rat_shift.sdc &: $(B)/view_constraints.hash
-	@mkdir -p $(B)/logs
-	VIEW_MODE=func $(OPENROAD) flow/view_constraints.tcl > $(B)/logs/view_constraints_func.log 2>&1 \
-	    || (tail -20 $(B)/logs/view_constraints_func.log; exit 1)
-	VIEW_MODE=shift $(OPENROAD) flow/view_constraints.tcl > $(B)/logs/view_constraints_shift.log 2>&1 \
-	    || (tail -20 $(B)/logs/view_constraints_shift.log; exit 1)
+$(1)/view_constraints.hash: FORCE $(1)/final.odb
+	@flow/stamp.sh $$@ $$(OPEN) flow/view_constraints.tcl constraints/func.sdc constraints/shift.sdc $(1)/final.odb
+$(1)/views/olkhon_rat.sdc $(1)/views/olkhon_rat_shift.sdc &: $(1)/view_constraints.hash
+	@mkdir -p $(1)/logs
+	FLOW_BUILD=$(1) VIEW_MODE=func $$(OPENROAD) flow/view_constraints.tcl > $(1)/logs/view_constraints_func.log 2>&1 \
+	    || (tail -20 $(1)/logs/view_constraints_func.log; exit 1)
+	FLOW_BUILD=$(1) VIEW_MODE=shift $$(OPENROAD) flow/view_constraints.tcl > $(1)/logs/view_constraints_shift.log 2>&1 \
+	    || (tail -20 $(1)/logs/view_constraints_shift.log; exit 1)
+
+# Timing models, one session for each corner
+$(call timing_model_corner,$(1),ss)
+$(call timing_model_corner,$(1),ff)
+
+views$(2): $(addprefix $(1)/views/olkhon_rat,.lef .v .sdc _shift.sdc _ss.lib _ff.lib _ss.spef _ff.spef)
 
 # Hand-off views read back by their consumers, and bad views that must fail
-views-check: views gds
-	scripts/views_check.sh $(B) build/views_check
-
-# One session for each corner
-define timing_model_corner
-$(B)/timing_model_$(1).hash: FORCE $(B)/final.odb
-	@flow/stamp.sh $$@ $$(timing_model_inputs)
-$(VIEWS)/olkhon_rat_$(1).lib $(VIEWS)/olkhon_rat_$(1).spef &: $(B)/timing_model_$(1).hash
-	@mkdir -p $(B)/logs
-	VIEW_CORNER=$(1) $(OPENROAD) flow/timing_model.tcl > $(B)/logs/timing_model_$(1).log 2>&1 \
-	    || (tail -20 $(B)/logs/timing_model_$(1).log; exit 1)
+views-check$(2): views$(2) $(1)/final.gds
+	scripts/views_check.sh $(1) build/views_check$(2)
 endef
-$(eval $(call timing_model_corner,ss))
-$(eval $(call timing_model_corner,ff))
+
+define timing_model_corner
+$(1)/timing_model_$(2).hash: FORCE $(1)/final.odb
+	@flow/stamp.sh $$@ $$(OPEN) flow/timing_model.tcl flow/model_outputs.py constraints/func.sdc $(1)/final.odb
+$(1)/views/olkhon_rat_$(2).lib $(1)/views/olkhon_rat_$(2).spef &: $(1)/timing_model_$(2).hash
+	@mkdir -p $(1)/logs
+	FLOW_BUILD=$(1) VIEW_CORNER=$(2) $$(OPENROAD) flow/timing_model.tcl > $(1)/logs/timing_model_$(2).log 2>&1 \
+	    || (tail -20 $(1)/logs/timing_model_$(2).log; exit 1)
+endef
+
+$(eval $(call view_rules,$(B),-release-1.1))
 
 # The GDS stage must fail on a cell whose layout it does not stream.
 gds-case: $(B)/detail_place.odb

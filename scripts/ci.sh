@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# The project's test command: bench, coverage and mutants in signoff, the flow through placement and scan
-# stitching with its own checks, signoff's early check, the floorplan, chain and shift checks and the four-state
-# simulation.
+# The project's test command: bench, coverage and mutants in signoff at both levels, the flow through placement
+# and scan stitching with its own checks, signoff's early check at both levels, the floorplan, chain and shift
+# checks and the four-state simulation.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -9,10 +9,16 @@ export TMPDIR=/tmp
 log=build/ci
 source scripts/record.sh
 
-# Function checks run beside the flow, on their own cores
-signoff run signoff/olkhon_rat.toml --only lock,design,bench,coverage,mutants -j 6 \
+# Function checks of both levels run beside the flow, on their own cores. The ECO level's sources are the
+# release's with eco/balance.patch applied.
+signoff run signoff/olkhon_rat.toml --only lock,design,bench,coverage,mutants -j 5 \
     --out build/signoff/ci_function > "$log/signoff_function.log" 2>&1 &
 function_job=$!
+make build/eco_balance/design.json > "$log/eco_sources.log" 2>&1
+record eco_sources $?
+signoff run signoff/olkhon_rat_balance.toml --only lock,design,bench,coverage,mutants -j 5 \
+    --out build/signoff/ci_balance_function > "$log/signoff_balance_function.log" 2>&1 &
+balance_function_job=$!
 
 # Four-state simulation, and the same run without a reset, which must fail
 make xcheck > "$log/xcheck.log" 2>&1
@@ -45,8 +51,18 @@ record scan_sim $?
 make scan-sim-case > "$log/scan_sim_case.log" 2>&1
 record scan_sim_case $?
 
+# The ECO level: synthesis of the patched sources, signoff's early check on that netlist, and the four-state
+# simulation of the patched RTL
+make early-balance > "$log/early_balance.log" 2>&1
+record early_balance $?
+make xcheck-balance > "$log/xcheck_balance.log" 2>&1
+record xcheck_balance $?
+
 wait $function_job
 record signoff_function $?
 tail -n 12 "$log/signoff_function.log"
+wait $balance_function_job
+record signoff_balance_function $?
+tail -n 12 "$log/signoff_balance_function.log"
 
 summary
