@@ -296,3 +296,89 @@ gds-case: $(B)/detail_place.odb
 	    echo "the GDS stage passed a cell with no layout"; exit 1; fi
 	@grep "^klayout:" $(B)/cases/gds_unstreamed_cell/gds.log
 	@grep -q "^klayout: .*'INVx1_ASAP7_75t_SRAM' has no matching GDS" $(B)/cases/gds_unstreamed_cell/gds.log
+
+# Quota rebalancing as a functional ECO on the released final database
+.PHONY: eco-balance eco-balance-selftest
+ECO_BALANCE := build/eco_balance
+EB := $(ECO_BALANCE)/flow
+ECO_BALANCE_SOURCES := $(shell git ls-files rtl model tb sim views doc design.json)
+
+# Release registers that the patch removes on purpose
+ECO_BALANCE_REMOVED :=
+
+# Tracked sources copied and patched
+$(ECO_BALANCE)/source.hash: FORCE
+	@flow/stamp.sh $@ eco/balance.patch $(ECO_BALANCE_SOURCES)
+$(ECO_BALANCE)/src/design.json: $(ECO_BALANCE)/source.hash
+	rm -rf $(ECO_BALANCE)/src
+	mkdir -p $(ECO_BALANCE)/src
+	tar -cf - $(ECO_BALANCE_SOURCES) | tar -xf - -C $(ECO_BALANCE)/src
+	patch -p1 -d $(ECO_BALANCE)/src --no-backup-if-mismatch < eco/balance.patch > $(ECO_BALANCE)/patch.log 2>&1 \
+	    || (cat $(ECO_BALANCE)/patch.log; exit 1)
+	@touch $@
+$(ECO_BALANCE)/rtl.f: $(ECO_BALANCE)/src/design.json
+	@python3 -c 'import json, sys; print("\n".join("$(ECO_BALANCE)/src/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
+	    $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis of the patched sources with the release's script
+eco_balance_synth_inputs = $(SETTINGS) flow/synth.tcl $(ECO_BALANCE)/rtl.f $(shell cat $(ECO_BALANCE)/rtl.f) views/thermal_sensor_ss.lib
+$(EB)/synth.hash: FORCE $(ECO_BALANCE)/rtl.f
+	@flow/stamp.sh $@ $(eco_balance_synth_inputs)
+$(EB)/synth.v: $(EB)/synth.hash
+	@mkdir -p $(EB)/logs
+	@date +%s > $(EB)/logs/synth.start
+	FLOW_BUILD=$(EB) RTL_LIST=$(ECO_BALANCE)/rtl.f $(YOSYS) -c flow/synth.tcl > $(EB)/logs/synth.log 2>&1 \
+	    || (tail -20 $(EB)/logs/synth.log; exit 1)
+	@echo "synth $$(( $$(date +%s) - $$(cat $(EB)/logs/synth.start) ))" >> $(EB)/logs/stage_seconds.txt
+	@grep -A3 "Chip area" $(EB)/reports/synth_stat.txt
+
+# New and changed registers, and the patched cones to copy
+$(EB)/cones.hash: FORCE $(EB)/synth.v $(B)/synth.v
+	@mkdir -p $(EB)
+	@echo "$(ECO_BALANCE_REMOVED)" > $(EB)/removed.txt.new
+	@if cmp -s $(EB)/removed.txt.new $(EB)/removed.txt; then rm $(EB)/removed.txt.new; else mv $(EB)/removed.txt.new $(EB)/removed.txt; fi
+	@flow/stamp.sh $@ flow/eco_balance_cones.py $(EB)/removed.txt $(B)/synth.v $(EB)/synth.v
+$(EB)/eco_balance_plan.txt: $(EB)/cones.hash
+	@mkdir -p $(EB)/logs $(EB)/reports
+	@date +%s > $(EB)/logs/cones.start
+	python3 flow/eco_balance_cones.py --release $(B)/synth.v --patched $(EB)/synth.v --plan $@ \
+	    --report $(EB)/reports/eco_balance_cones.txt --work $(EB)/cones --removed "$$(cat $(EB)/removed.txt)"
+	@echo "cones $$(( $$(date +%s) - $$(cat $(EB)/logs/cones.start) ))" >> $(EB)/logs/stage_seconds.txt
+
+# The ECO stage on the release's final database
+eco_balance_inputs := $(OPEN) flow/eco_balance.tcl flow/extract.tcl $(FLOW_SDC) $(B)/final.odb \
+    $(B)/reports/scan_chains.tsv $(B)/reports/eco_second_drc.rpt $(EB)/eco_balance_plan.txt
+$(EB)/final.hash: FORCE $(B)/final.odb $(EB)/eco_balance_plan.txt
+	@flow/stamp.sh $@ $(eco_balance_inputs)
+$(EB)/final.odb: $(EB)/final.hash
+	@mkdir -p $(EB)/logs
+	@date +%s > $(EB)/logs/eco_balance.start
+	FLOW_BUILD=$(EB) ECO_RELEASE_BUILD=$(B) $(OPENROAD) flow/eco_balance.tcl > $(EB)/logs/eco_balance.log 2>&1 \
+	    || (tail -20 $(EB)/logs/eco_balance.log; exit 1)
+	@echo "eco_balance $$(( $$(date +%s) - $$(cat $(EB)/logs/eco_balance.start) ))" >> $(EB)/logs/stage_seconds.txt
+	@sed -n '1,20p' $(EB)/reports/eco_balance.txt
+
+$(EB)/gds.hash: FORCE $(EB)/final.odb
+	@flow/stamp.sh $@ $(SETTINGS) flow/gds.tcl $(EB)/final.odb
+$(EB)/final.gds: $(EB)/gds.hash
+	@date +%s > $(EB)/logs/gds.start
+	FLOW_BUILD=$(EB) $(OPENROAD) flow/gds.tcl > $(EB)/logs/gds.log 2>&1 || (tail -20 $(EB)/logs/gds.log; exit 1)
+	@echo "gds $$(( $$(date +%s) - $$(cat $(EB)/logs/gds.start) ))" >> $(EB)/logs/stage_seconds.txt
+
+eco-balance: $(EB)/final.gds
+
+# The same stage with the release's own netlist as the patched one and a few
+# release registers taken as changed or copied as new: the result must pass
+# the stage's own checks with the release's function.
+ECO_SELFTEST := build/eco_balance_selftest/flow
+ECO_SELFTEST_CHANGED := free_count[3] quota[5] apb_prdata[1] rob_quota_stall[0] log_tail[0] map_state[452]
+ECO_SELFTEST_COPIED := quota[6] apb_pready
+eco-balance-selftest: $(B)/final.odb $(B)/synth.v
+	@mkdir -p $(ECO_SELFTEST)/logs $(ECO_SELFTEST)/reports
+	python3 flow/eco_balance_cones.py --release $(B)/synth.v --patched $(B)/synth.v \
+	    --plan $(ECO_SELFTEST)/eco_balance_plan.txt --report $(ECO_SELFTEST)/reports/eco_balance_cones.txt \
+	    --work $(ECO_SELFTEST)/cones --force-changed "$(ECO_SELFTEST_CHANGED)" --force-new "$(ECO_SELFTEST_COPIED)"
+	FLOW_BUILD=$(ECO_SELFTEST) ECO_RELEASE_BUILD=$(B) $(OPENROAD) flow/eco_balance.tcl > $(ECO_SELFTEST)/logs/eco_balance.log 2>&1 \
+	    || (tail -20 $(ECO_SELFTEST)/logs/eco_balance.log; exit 1)
+	@cat $(ECO_SELFTEST)/reports/eco_balance.txt
