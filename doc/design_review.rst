@@ -219,3 +219,98 @@ cure. Each row names the run record that shows it.
      - The ECO routes that net again with the middle of the M4 gaps near the marker blocked for 0.3 um from the
        edge.
      - signoff routing on run closure_second
+
+Review of the rebalancing ECO
+-----------------------------
+
+The plan for release 1.2 adds dynamic quota rebalancing as a functional ECO. Its section of the plan was
+reviewed by one reader with no part in it, whose rows are B12 to B16 below (numbered as in that review). The
+specification of the change ("Quota rebalancing (release 1.2)") then filled in the plan, and a second reader who
+had no part in it worked concrete cases through the specification and the RTL cycle by cycle. Its faults are
+rows B17 to B20. The same reader found the plan's worked example a cycle off: a lender that is idle but ready
+reserves four tags, so the lend reaches 50 (E = 112 and 12) rather than 54, and a resuming lender is admitted for
+three groups, not two. The specification uses the corrected figures. All cases use 256 tags, quotas of 62 and
+62, a reserve of 8 and four-destination groups. The runs named are those of the ECO level's bench, which
+eco/balance.patch makes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B12
+     - The lend reaches its largest value and thread 0 fills its E. Thread 1 resumes, the lend shrinks and
+       thread 1 also takes the four tags outside the quotas. A flush of thread 1 then finds no free tag until
+       the walk, and its group leaves at *E7*. Clearing the enable at the largest lend reaches the same state.
+     - high
+     - Admission also checks the pair: both occupancies, all reservations and the new group stay within
+       Q0 + Q1.
+     - ``flush_latency`` (lender resumes, is taken on two edges and flushes with exactly four free tags:
+       latency 6); ``balance`` (enable cleared at the largest lend, the resuming lender held by the pair with
+       four tags free); the pair check in every cycle of every run
+   * - B13
+     - The quota handshake captures the pair again with nothing written. Zeroing the lend at every capture
+       stalls the borrower and raises a false ``rob_quota_stall``.
+     - medium
+     - The lend is zeroed only on a changed word, a cleared enable and a reset.
+     - ``balance`` (900 cycles of unchanged captures and a rewrite of QUOTA0 with its own value: the
+       borrower's stall never rises)
+   * - B14
+     - Spare measured against Q of the lender lets a second refusal double the lend, so the lender's E goes
+       negative and reads as 466 in 9 bits.
+     - high
+     - Spare is measured against the lender's E, so a growth never takes it below the lender's occupancy,
+       reservations and reserve.
+     - ``balance`` (borrow with repeated refusals, E of the lender checked after every growth, EFFECTIVE0 and
+       EFFECTIVE1 read back)
+   * - B15
+     - The borrower at its E flushes while the lender takes a group, the lend shrinks by 4 at *E1*, and the
+       correct-path group waits for retirement.
+     - medium
+     - The lend does not shrink in the borrower's flush cycle and the cycle after.
+     - ``flush_latency`` (borrower's flush with the lender taking a group in the flush cycle: latency 6)
+   * - B16
+     - QUOTA1 written 0 to stop thread 1. Thread 1 is refused, borrows and renames.
+     - medium
+     - Only a thread whose base quota is at least 4 borrows.
+     - ``balance`` (QUOTA1 = 0: thread 1 never admitted)
+   * - B17
+     - Thread 1 resumes and takes three groups, so the pair is full (112 + 12 = 124) with thread 0 above its
+       reclaimed E. Thread 1 then flushes to its youngest branch group and squashes nothing. Its correct-path
+       group passes its own compare but fails the pair check until thread 0 retires, with dispatch ready and
+       four tags free.
+     - high
+     - None in the logic: the four tags outside the quotas are what keeps a flush safe, and spending them
+       would need a lower quota sum than release 1.1 allows. The specification and the interface's flush
+       timing count the other thread holding more than its E as contention, and the latency of 6 holds
+       without it.
+     - ``flush_latency`` (refused exactly while the pair is full, taken 5 cycles after the borrower retires
+       four destinations)
+   * - B18
+     - The lender's group is taken one edge before the borrower's flush edge, so a reclaim lands on the flush
+       edge itself (E0 = 108 with thread 0 at 112). The hold then freezes the lowered E, and after a squash of
+       four the correct-path group waits for retirement.
+     - medium
+     - In the borrower's flush cycle the lend goes back to its value before the flush edge if that was
+       larger.
+     - ``flush_latency`` (the lender's take swept from two edges before the flush edge to one after: latency 6
+       in every position; with the restore removed the run fails on the position one edge before)
+   * - B19
+     - The specification counted groups that the cycle's flush kills in the lender's reservation, the RTL did
+       not, so a model built from the text predicts E = 108 and 16 where the design holds 112 and 12.
+     - low
+     - Groups in flight exclude those that the cycle's flush kills.
+     - ``balance`` (the lender flushes with groups in R1 and R2 during a lend: EFFECTIVE reads 92 and 32 as the
+       model predicts)
+   * - B20
+     - A changed quota word is captured in the borrower's hold window. The text did not say whether the hold
+       or the clearing wins.
+     - low
+     - A changed word, a cleared enable and a reset win over the hold.
+     - ``balance`` (12 rounds of a lowered QUOTA1 or a cleared enable written while the borrower flushes
+       every other edge across the capture window; the bench cannot see which cycle the capture took, so each
+       hold cycle is likely rather than certainly covered)
