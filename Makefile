@@ -301,7 +301,8 @@ gds-case: $(B)/detail_place.odb
 	@grep -q "^klayout: .*'INVx1_ASAP7_75t_SRAM' has no matching GDS" $(B)/cases/gds_unstreamed_cell/gds.log
 
 # Quota rebalancing as a functional ECO on the released final database
-.PHONY: eco-balance eco-balance-selftest
+.PHONY: eco-balance eco-balance-selftest eco-balance-synth early-balance xcheck-balance xcheck-netlist-balance \
+    xcheck-netlist-balance-case check-final-balance scan-sim-balance metrics-balance final-report-balance
 ECO_BALANCE := build/eco_balance
 EB := $(ECO_BALANCE)/flow
 ECO_BALANCE_SOURCES := $(shell git ls-files rtl model tb sim views doc design.json)
@@ -362,14 +363,65 @@ $(EB)/final.odb: $(EB)/final.hash
 	@echo "eco_balance $$(( $$(date +%s) - $$(cat $(EB)/logs/eco_balance.start) ))" >> $(EB)/logs/stage_seconds.txt
 	@sed -n '1,20p' $(EB)/reports/eco_balance.txt
 
-$(EB)/gds.hash: FORCE $(EB)/final.odb
-	@flow/stamp.sh $@ $(SETTINGS) flow/gds.tcl $(EB)/final.odb
-$(EB)/final.gds: $(EB)/gds.hash
-	@date +%s > $(EB)/logs/gds.start
-	FLOW_BUILD=$(EB) $(OPENROAD) flow/gds.tcl > $(EB)/logs/gds.log 2>&1 || (tail -20 $(EB)/logs/gds.log; exit 1)
-	@echo "gds $$(( $$(date +%s) - $$(cat $(EB)/logs/gds.start) ))" >> $(EB)/logs/stage_seconds.txt
-
 eco-balance: $(EB)/final.gds
+
+# Design description of the ECO level, with its sources under the patched copy
+$(ECO_BALANCE)/design.json: $(ECO_BALANCE)/src/design.json scripts/eco_design.py
+	python3 scripts/eco_design.py $< $(ECO_BALANCE)/src $@
+
+# What CI needs of the ECO level: the patched sources, their design description and synthesis
+eco-balance-synth: $(ECO_BALANCE)/design.json $(EB)/synth.v
+
+# Signoff's early check on the ECO level's synthesized netlist
+early-balance: eco-balance-synth
+	signoff run signoff/olkhon_rat_balance.toml --early $(EB)/synth.v --out $(EB)/signoff_early -j 8
+
+# Four-state simulation of the patched RTL, and of the ECO's routed netlist from the shift simulation's copy
+ECO_XCHECK_FILES = $(ECO_BALANCE)/src/tb/olkhon_rat_xcheck_tb.sv views/thermal_sensor_pkg.sv views/thermal_sensor.sv \
+    sim/*.sv $(shell cat $(ECO_BALANCE)/rtl.f 2>/dev/null)
+xcheck-balance: $(ECO_BALANCE)/rtl.f
+	@mkdir -p $(ECO_BALANCE)/xcheck
+	iverilog -g2012 -gsupported-assertions -o $(ECO_BALANCE)/xcheck/sim -s olkhon_rat_xcheck_tb $(ECO_XCHECK_FILES) \
+	    2> $(ECO_BALANCE)/xcheck/compile.log || (cat $(ECO_BALANCE)/xcheck/compile.log; exit 1)
+	vvp -n $(ECO_BALANCE)/xcheck/sim | tee $(ECO_BALANCE)/xcheck/run.log | tail -2
+	@grep -q "^XCHECK PASS" $(ECO_BALANCE)/xcheck/run.log
+
+xcheck-netlist-balance: $(EB)/final.odb
+	@test -s $(ECO_BALANCE)/scan_sim/olkhon_rat.v || $(MAKE) scan-sim-balance
+	scripts/xcheck_netlist.sh $(ECO_BALANCE)/scan_sim $(ECO_BALANCE)/xcheck_netlist $(ECO_BALANCE)/src/tb/olkhon_rat_xcheck_tb.sv
+
+# The same netlist check without a reset must fail.
+xcheck-netlist-balance-case: $(EB)/final.odb
+	@test -s $(ECO_BALANCE)/scan_sim/olkhon_rat.v || $(MAKE) scan-sim-balance
+	@if scripts/xcheck_netlist.sh $(ECO_BALANCE)/scan_sim $(ECO_BALANCE)/xcheck_netlist_case \
+	    $(ECO_BALANCE)/src/tb/olkhon_rat_xcheck_tb.sv +skip_reset > $(ECO_BALANCE)/xcheck_netlist_case.log 2>&1; then \
+	    echo "the netlist four-state check passed without a reset"; exit 1; fi
+	@grep "^XCHECK FAIL" $(ECO_BALANCE)/xcheck_netlist_case.log
+
+# Own checks of the ECO's routed database: floorplan and scan targets, shift simulation and metrics
+check-final-balance: $(EB)/final.odb
+	openroad -python scripts/check_floorplan.py $(B)/floorplan.odb $(EB)/final.odb
+
+scan-sim-balance: $(EB)/final.odb
+	scripts/scan_sim.sh $(EB)/final.odb $(EB)/reports/scan_chains.tsv $(ECO_BALANCE)/scan_sim
+
+metrics-balance: $(EB)/final.odb
+	@rm -f $(EB)/reports/metrics.txt $(EB)/reports/metrics_clocks_*.txt
+	@for corner in SS FF; do \
+	    FLOW_BUILD=$(EB) METRICS_CORNER=$$corner $(OPENROAD) flow/clock_metrics.tcl > $(EB)/logs/metrics_clocks_$$corner.log 2>&1 \
+	        || tail -5 $(EB)/logs/metrics_clocks_$$corner.log; \
+	done
+	@FLOW_BUILD=$(EB) METRICS_IR=build/signoff/olkhon_rat_balance/ir $(OPENROAD) flow/metrics.tcl > $(EB)/logs/metrics.log 2>&1; \
+	    status=$$?; \
+	    if [ -f $(EB)/reports/metrics.txt ]; then cat $(EB)/reports/metrics.txt; else tail -20 $(EB)/logs/metrics.log; fi; \
+	    exit $$status
+
+# Picture of the ECO's routed layout
+final-report-balance: $(EB)/final.gds
+	FLOW_BUILD=$(EB) $(OPENROAD) flow/final_report.tcl > $(EB)/logs/final_report.log 2>&1 \
+	    || (tail -20 $(EB)/logs/final_report.log; exit 1)
+
+$(eval $(call view_rules,$(EB),))
 
 # The same stage with the release's own netlist as the patched one and a few
 # release registers taken as changed or copied as new: the result must pass
