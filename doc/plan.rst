@@ -681,3 +681,40 @@ Outline     Width (um)  Height (um)  Area (um2)
 Core        174.96      116.64       20,407.3
 Die         177.12      118.80       21,041.9
 ==========  ==========  ===========  ============
+
+Release 1.2: quota rebalancing as a functional ECO
+--------------------------------------------------
+
+Release 1.2 adds dynamic quota rebalancing ("Quota rebalancing (release 1.2)" specifies it) to the signed-off
+release 1.1 database as a functional ECO. The frozen RTL, bench and flow scripts stay as they are, so ``make``
+still rebuilds release 1.1 exactly. The change lives in eco/balance.patch (RTL, reference model and bench), which
+make applies to a copy of the sources under build/eco_balance/src, and the ECO is a scripted stage on the final
+database that make rebuilt.
+
+Logic
+~~~~~
+
+``rat_quota_balance`` (instance ``u_quota_balance``) sits between the core copy of the quota pair and the free
+list. It holds the lend, its borrower, the effective pair and the quota sum in flops, and computes the next lend
+from the lender's occupancy and groups in flight in a cycle of its own, so nothing it does touches the
+allocation loop. The free list's own compare reads E in place of Q, and the pair check stands beside it with
+the same depth, so the late R2 destination count still passes only the final comparator. BALANCE joins the quota
+word as its top bit, and EFFECTIVE0 and EFFECTIVE1 join the counter set at its top end, so the existing bits
+keep their indices and their register names.
+
+=========================================  ==========  =========================================================
+Registers                                  Flops       Clock
+=========================================  ==========  =========================================================
+``u_quota_balance`` (lend, borrower,       60          core_clk, ungated: a new clock gate would need a branch
+previous lend, hold), ``effective``,                   of the released tree
+``quota_total``
+``balance_enable``, ``quota_changed``,     4           core_clk (the first two on the quota copy's gate),
+``quota_captured``, ``quota_data[18]``                 apb_pclk (``quota_data[18]``, on the quota data's gate)
+``u_apb_regs.balance_register``            1           apb_pclk, ungated with a load enable
+``counter_data[27..46]``,                  40          the counter handshake's existing gates
+``counter_copy[27..46]``
+=========================================  ==========  =========================================================
+
+We judged the admission path with the pair check before the ECO by running the patched RTL through the frozen
+flow to placement in a folder of its own (run eco_balance_trial): the ready flops kept +40.9 ps of setup at SS
+against +53.0 ps in release 1.1, above the 30 ps placement margin, so the compare needed no rearranging.
