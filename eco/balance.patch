@@ -398,10 +398,10 @@ index c1c742e..7b18c2f 100644
  
 diff --git a/rtl/rat_quota_balance.sv b/rtl/rat_quota_balance.sv
 new file mode 100644
-index 0000000..eab8a98
+index 0000000..75b3d61
 --- /dev/null
 +++ b/rtl/rat_quota_balance.sv
-@@ -0,0 +1,121 @@
+@@ -0,0 +1,140 @@
 +// Quota rebalancing. The unit holds the effective quota pair that admission compares against, and a lend
 +// of tags moved from one thread's base quota to the other's. A thread refused by its quota borrows the
 +// other thread's spare (its effective quota less its occupancy, four tags per group in flight and a
@@ -437,6 +437,7 @@ index 0000000..eab8a98
 +    logic [8:0] lend;
 +    logic       borrower;
 +    logic       flush_hold;
++    logic [8:0] lend_previous;
 +
 +    logic       lend_active;
 +    logic       candidate;
@@ -452,6 +453,11 @@ index 0000000..eab8a98
 +    logic       need_within_quota;
 +    logic       flush_of_borrower;
 +    logic       hold;
++    logic       restore;
++    logic [8:0] quota_borrower;
++    logic [8:0] quota_other;
++    logic [9:0] borrower_effective_restore;
++    logic [9:0] other_effective_restore;
 +    logic       growth;
 +    logic       reclaim;
 +    logic       clear;
@@ -483,9 +489,16 @@ index 0000000..eab8a98
 +    assign may_borrow[0] = |quota[8:2];
 +    assign may_borrow[1] = |quota[17:11];
 +
-+    // The borrower's flush holds the lend for that cycle and the next one.
-+    assign flush_of_borrower = flush_valid & (flush_tid == borrower) & lend_active;
++    // The borrower's flush holds the lend for that cycle and the next one. A reclaim that landed on the
++    // flush edge itself is undone, so the correct-path group is judged on the E from before the edge.
++    assign flush_of_borrower = flush_valid & (flush_tid == borrower) & (lend_active | (|lend_previous));
 +    assign hold = flush_of_borrower | flush_hold;
++    assign restore = flush_of_borrower & (lend_previous > lend);
++
++    assign quota_borrower = borrower ? quota[17:9] : quota[8:0];
++    assign quota_other = borrower ? quota[8:0] : quota[17:9];
++    assign borrower_effective_restore = 10'(quota_borrower) + 10'(lend_previous);
++    assign other_effective_restore = 10'(quota_other) - 10'(lend_previous);
 +
 +    assign growth = ~hold & quota_stall[candidate] & ~quota_stall[lender] & may_borrow[candidate] & spare_positive;
 +    assign reclaim = ~hold & lend_active & spare_negative;
@@ -504,6 +517,10 @@ index 0000000..eab8a98
 +        end else if (clear) begin
 +            lend <= '0;
 +            effective <= {1'b0, quota[17:9], 1'b0, quota[8:0]};
++        end else if (restore) begin
++            lend <= lend_previous;
++            effective <= borrower ? {borrower_effective_restore, other_effective_restore}
++                                  : {other_effective_restore, borrower_effective_restore};
 +        end else if (growth | reclaim) begin
 +            lend <= lend_next;
 +            borrower <= candidate;
@@ -516,9 +533,11 @@ index 0000000..eab8a98
 +        if (reset) begin
 +            quota_total <= QUOTA_RESET + QUOTA_RESET;
 +            flush_hold <= 1'b0;
++            lend_previous <= '0;
 +        end else begin
 +            quota_total <= 10'(quota[17:9]) + 10'(quota[8:0]);
-+            flush_hold <= flush_of_borrower;
++            flush_hold <= flush_of_borrower & ~clear;
++            lend_previous <= clear ? '0 : lend;
 +        end
 +    end
 +

@@ -313,6 +313,17 @@ dict for {key description} $plan_nets {
         port {
             set net [port_net [lindex $description 1]]
         }
+        release {
+            lassign $description - name driver_name
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco_balance: release net $name is not in the database"
+            }
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [[$driver getInst] getName] ne $driver_name} {
+                error "eco_balance: release net $name is not driven by $driver_name in the database"
+            }
+        }
         pin {
             set iterm [[find_inst [lindex $description 1]] findITerm [lindex $description 2]]
             if {$iterm eq "NULL"} {

@@ -504,8 +504,8 @@ class Signatures:
         return self.structure[net], self.simulation[net]
 
 
-def cone(design, net, cells, leaves):
-    """Gates of the cone behind net into cells, its edge nets into leaves."""
+def cone(design, net, cells, leaves, reuse=None):
+    """Gates of the cone behind net into cells, its edge nets into leaves. A net in reuse ends the cone."""
     stack = [net]
     seen = set()
     while stack:
@@ -513,6 +513,9 @@ def cone(design, net, cells, leaves):
         if current in seen:
             continue
         seen.add(current)
+        if reuse and current in reuse:
+            leaves[current] = ("net",) + reuse[current]
+            continue
         leaf = design.leaf(current)
         if leaf is not None:
             if leaf[0] == "undriven":
@@ -530,16 +533,16 @@ def cone(design, net, cells, leaves):
 
 # Proof of cones that differ in structure but not in simulation
 
-def prove(release, patched, keys, work):
-    """Endpoints among keys whose release and patched cones are not proven equal by Yosys."""
+def prove(release, patched, pairs, work, name):
+    """Indices of the (release net, patched net) pairs whose cones Yosys does not prove equal."""
     os.makedirs(work, exist_ok=True)
     inputs = {}
     modules = []
-    for label, design in (("release", release), ("patched", patched)):
+    for side, (label, design) in enumerate((("release", release), ("patched", patched))):
         cells = {}
         leaves = {}
-        for key in keys:
-            cone(design, design.endpoints[key], cells, leaves)
+        for pair in pairs:
+            cone(design, pair[side], cells, leaves)
         names = {}
         for net, leaf in leaves.items():
             if leaf[0] == "const":
@@ -564,11 +567,11 @@ def prove(release, patched, keys, work):
                     expression = verilog_expression(design.functions[master][pin], pin_names)
                     lines.append(f"  assign {names[net]} = {expression};")
         outputs = []
-        for index, key in enumerate(keys):
+        for index, pair in enumerate(pairs):
             outputs.append(f"endpoint_{index}")
-            lines.append(f"  assign endpoint_{index} = {names[design.endpoints[key]]};")
+            lines.append(f"  assign endpoint_{index} = {names[pair[side]]};")
         modules.append((label, lines, outputs))
-    with open(os.path.join(work, "cones.v"), "w") as handle:
+    with open(os.path.join(work, f"{name}.v"), "w") as handle:
         for label, lines, outputs in modules:
             ports = sorted(inputs) + outputs
             handle.write(f"module {label}({', '.join(ports)});\n")
@@ -577,22 +580,22 @@ def prove(release, patched, keys, work):
             for output in outputs:
                 handle.write(f"  output {output};\n")
             handle.write("\n".join(lines) + "\nendmodule\n")
-    script = "read_verilog cones.v; equiv_make release patched proof; hierarchy -top proof; " \
-             "equiv_simple -undef; equiv_status"
-    result = subprocess.run(["yosys", "-q", "-l", "proof.log", "-p", script], cwd=work,
+    script = f"read_verilog {name}.v; equiv_make release patched proof; hierarchy -top proof; " \
+             "equiv_simple; equiv_status"
+    result = subprocess.run(["yosys", "-q", "-l", f"{name}.log", "-p", script], cwd=work,
                             capture_output=True, text=True)
-    log = open(os.path.join(work, "proof.log")).read()
+    log = open(os.path.join(work, f"{name}.log")).read()
     if result.returncode != 0 or "Found" not in log:
-        raise Failure(f"the proof of {len(keys)} cones did not run, see {work}/proof.log")
+        raise Failure(f"the proof of {len(pairs)} cones did not run, see {work}/{name}.log")
     unproven = set()
     for match in re.finditer(r"Unproven \$equiv \S+: \\?(endpoint_(\d+))", log):
-        unproven.add(keys[int(match.group(2))])
+        unproven.add(int(match.group(2)))
     summary = re.search(r"Found (\d+) \$equiv cells .*?\n.*?Of those cells (\d+) are proven and (\d+) are unproven",
                         log, re.S)
-    if summary is None or int(summary.group(1)) != len(keys):
-        raise Failure(f"the proof did not cover every cone, see {work}/proof.log")
+    if summary is None or int(summary.group(1)) != len(pairs):
+        raise Failure(f"the proof did not cover every cone, see {work}/{name}.log")
     if int(summary.group(3)) != len(unproven):
-        raise Failure(f"unproven cones not all named, see {work}/proof.log")
+        raise Failure(f"unproven cones not all named, see {work}/{name}.log")
     return unproven
 
 
@@ -677,7 +680,8 @@ def main():
             ambiguous.append(key)
     proven_different = set()
     if ambiguous:
-        proven_different = prove(release, patched, ambiguous, arguments.work)
+        pairs = [(release.endpoints[key], patched.endpoints[key]) for key in ambiguous]
+        proven_different = {ambiguous[index] for index in prove(release, patched, pairs, arguments.work, "endpoints")}
         changed += sorted(proven_different)
     forced = [("reg", name) for name in arguments.force_changed.split()]
     for key in forced:
@@ -723,7 +727,46 @@ def main():
         if net is None:
             raise Failure("an endpoint without a net")
         cone(patched, net, cells, leaves)
-    say(f"cone gates copied {len(cells)}, nets at the cone's edge {len(leaves)}")
+    full_size = len(cells)
+
+    # Nets of the release that compute a cone net already end the cone there:
+    # equal structure over the same edge proves it, equal simulation makes a
+    # candidate for the proof. Buffer and tie outputs are never taken, since
+    # the layout may have removed or split them.
+    release_structure = {}
+    release_simulation = {}
+    for net, (cell, pin) in release.netlist.driver.items():
+        master = release.netlist.cells[cell][0]
+        if release.leaf(net) is not None or gate_class(master) in ("BUF", "TIEHI", "TIELO"):
+            continue
+        structure, simulation = release_signatures.of(net)
+        release_structure.setdefault(structure, (net, cell))
+        if simulation not in (0, MASK):
+            release_simulation.setdefault(simulation, (net, cell))
+    reuse = {}
+    candidates = []
+    for cell, master in cells.items():
+        for pin, net in patched.netlist.connections[cell].items():
+            if library[master][pin]["direction"] != "output":
+                continue
+            structure, simulation = patched_signatures.of(net)
+            if structure in release_structure:
+                reuse[net] = release_structure[structure]
+            elif simulation in release_simulation:
+                candidates.append((release_simulation[simulation], net))
+    unproven = prove(release, patched, [(match[0], net) for match, net in candidates], arguments.work, "nets") \
+        if candidates else set()
+    for index, (match, net) in enumerate(candidates):
+        if index not in unproven:
+            reuse[net] = match
+    say(f"cone nets found in the release: {len(reuse)} ({len(candidates) - len(unproven)} of "
+        f"{len(candidates)} by proof)")
+    cells = {}
+    leaves = {}
+    for net in roots:
+        cone(patched, net, cells, leaves, reuse)
+    say(f"cone gates copied {len(cells)} of {full_size}, nets at the cone's edge {len(leaves)}, "
+        f"{sum(1 for leaf in leaves.values() if leaf[0] == 'net')} of them release nets")
 
     bits = patched.netlist.vector_bits
     new_names = {patched.registers[name]: odb_name(patched.registers[name], bits) for name in new}
@@ -749,7 +792,7 @@ def main():
             return net_keys[net]
         key = f"n{len(net_keys)}"
         net_keys[net] = key
-        leaf = None if net in produced else patched.leaf(net)
+        leaf = None if net in produced else leaves.get(net, patched.leaf(net))
         if leaf is None:
             if net not in produced:
                 raise Failure(f"net {net} is driven by a gate outside the copied cones")
@@ -763,6 +806,9 @@ def main():
             lines.append(f"net\t{key}\tport\t{leaf[1]}")
         elif leaf[0] == "pin":
             lines.append(f"net\t{key}\tpin\t{odb_name(leaf[1], bits)}\t{leaf[2]}")
+        elif leaf[0] == "net":
+            release_bits = release.netlist.vector_bits
+            lines.append(f"net\t{key}\trelease\t{odb_name(leaf[1], release_bits)}\t{odb_name(leaf[2], release_bits)}")
         else:
             raise Failure(f"net {net} at a cone's edge: {leaf}")
         return key
