@@ -298,7 +298,7 @@ gds-case: $(B)/detail_place.odb
 	@grep -q "^klayout: .*'INVx1_ASAP7_75t_SRAM' has no matching GDS" $(B)/cases/gds_unstreamed_cell/gds.log
 
 # Quota rebalancing as a functional ECO on the released final database
-.PHONY: eco-balance eco-balance-selftest
+.PHONY: eco-balance eco-balance-selftest eco-balance-case
 ECO_BALANCE := build/eco_balance
 EB := $(ECO_BALANCE)/flow
 ECO_BALANCE_SOURCES := $(shell git ls-files rtl model tb sim views doc design.json)
@@ -368,17 +368,29 @@ $(EB)/final.gds: $(EB)/gds.hash
 
 eco-balance: $(EB)/final.gds
 
-# The same stage with the release's own netlist as the patched one and a few
-# release registers taken as changed or copied as new: the result must pass
-# the stage's own checks with the release's function.
+# The same stage with the release's own netlist as the patched one, whole
+# cones of a few release registers copied in as changed ones and two copied
+# as new flops: the result must pass the stage's own checks.
 ECO_SELFTEST := build/eco_balance_selftest/flow
-ECO_SELFTEST_CHANGED := free_count[3] quota[5] apb_prdata[1] rob_quota_stall[0] log_tail[0] map_state[452]
+ECO_SELFTEST_CHANGED := quota[5] apb_prdata[1] snap_tail[1] u_rename.r2_valid flush_valid u_apb_regs.quota_data[3]
 ECO_SELFTEST_COPIED := quota[6] apb_pready
+ECO_SELFTEST_CONES = python3 flow/eco_balance_cones.py --release $(B)/synth.v --patched $(B)/synth.v --no-reuse \
+    --work $(1)/cones --force-changed "$(ECO_SELFTEST_CHANGED)" --force-new "$(ECO_SELFTEST_COPIED)" \
+    --report $(1)/reports/eco_balance_cones.txt --plan
 eco-balance-selftest: $(B)/final.odb $(B)/synth.v
 	@mkdir -p $(ECO_SELFTEST)/logs $(ECO_SELFTEST)/reports
-	python3 flow/eco_balance_cones.py --release $(B)/synth.v --patched $(B)/synth.v \
-	    --plan $(ECO_SELFTEST)/eco_balance_plan.txt --report $(ECO_SELFTEST)/reports/eco_balance_cones.txt \
-	    --work $(ECO_SELFTEST)/cones --force-changed "$(ECO_SELFTEST_CHANGED)" --force-new "$(ECO_SELFTEST_COPIED)"
+	$(call ECO_SELFTEST_CONES,$(ECO_SELFTEST)) $(ECO_SELFTEST)/eco_balance_plan.txt
 	FLOW_BUILD=$(ECO_SELFTEST) ECO_RELEASE_BUILD=$(B) $(OPENROAD) flow/eco_balance.tcl > $(ECO_SELFTEST)/logs/eco_balance.log 2>&1 \
 	    || (tail -20 $(ECO_SELFTEST)/logs/eco_balance.log; exit 1)
 	@cat $(ECO_SELFTEST)/reports/eco_balance.txt
+
+# The stage must stop on a plan with one cone gate left out, whose loads are
+# then open.
+ECO_CASE := build/eco_balance_selftest/case
+eco-balance-case: $(B)/final.odb $(B)/synth.v
+	@mkdir -p $(ECO_CASE)/logs $(ECO_CASE)/reports
+	$(call ECO_SELFTEST_CONES,$(ECO_CASE)) $(ECO_CASE)/full_plan.txt
+	awk -F'\t' '$$1 == "cell" && !dropped { dropped = 1; next } { print }' $(ECO_CASE)/full_plan.txt > $(ECO_CASE)/eco_balance_plan.txt
+	@if FLOW_BUILD=$(ECO_CASE) ECO_RELEASE_BUILD=$(B) $(OPENROAD) flow/eco_balance.tcl > $(ECO_CASE)/logs/eco_balance.log 2>&1; then \
+	    echo "the stage passed a cone with a gate left out"; exit 1; fi
+	@grep "^Error: .*new open inputs" $(ECO_CASE)/logs/eco_balance.log

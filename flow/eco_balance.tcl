@@ -314,20 +314,10 @@ dict for {key description} $plan_nets {
             set net [port_net [lindex $description 1]]
         }
         release {
-            lassign $description - name driver_name
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                error "eco_balance: release net $name is not in the database"
-            }
-            set driver [net_driver $net]
-            if {$driver eq "NULL" || [[$driver getInst] getName] ne $driver_name} {
-                error "eco_balance: release net $name is not driven by $driver_name in the database"
-            }
-        }
-        pin {
-            set iterm [[find_inst [lindex $description 1]] findITerm [lindex $description 2]]
-            if {$iterm eq "NULL"} {
-                error "eco_balance: no pin [lindex $description 2] on [lindex $description 1]"
+            lassign $description - name pin
+            set iterm [[find_inst $name] findITerm $pin]
+            if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+                error "eco_balance: no output $pin on release cell $name"
             }
             set net [$iterm getNet]
         }
@@ -562,7 +552,21 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # The load that reads a chain flop's output as the next stage: the next
-# flop's SI, or the buffer or port of the chain's output
+# flop's SI, or the buffer or port of the chain's output. Placement repair
+# left buffers between some stages, and the splice goes in front of them.
+proc chain_load {output load} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set net [$load getNet]
+        if {$net eq $output} {
+            return $load
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set load [[$driver getInst] findITerm A]
+    }
+    return NULL
+}
+
 proc chain_successor {chain index} {
     global block chains
     set names [dict get $chains $chain]
@@ -570,29 +574,24 @@ proc chain_successor {chain index} {
     set output [[$flop findITerm QN] getNet]
     if {$index + 1 < [llength $names]} {
         set next [find_inst [lindex $names $index+1]]
-        set iterm [$next findITerm SI]
-        if {[$iterm getNet] ne $output} {
+        set load [chain_load $output [$next findITerm SI]]
+        if {$load eq "NULL"} {
             error "eco_balance: chain $chain is not stitched from [$flop getName] to [$next getName]"
         }
-        return $iterm
+        return $load
     }
-    set port "scan_out\[$chain\]"
-    foreach bterm [$output getBTerms] {
-        if {[$bterm getName] eq $port} {
-            return $bterm
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {[$port getNet] eq $output} {
+        return $port
+    }
+    set driver [net_driver [$port getNet]]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set load [chain_load $output [[$driver getInst] findITerm A]]
+        if {$load ne "NULL"} {
+            return $load
         }
     }
-    foreach iterm [$output getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
-                if {[$bterm getName] eq $port} {
-                    return $iterm
-                }
-            }
-        }
-    }
-    error "eco_balance: chain $chain does not reach $port after [$flop getName]"
+    error "eco_balance: chain $chain does not reach scan_out\[$chain\] after [$flop getName]"
 }
 
 # Removed registers leave their chains
@@ -623,14 +622,25 @@ foreach name $plan_removed {
 
 # New flops join the nearest chain of their clock after its nearest flop.
 # A synchronizer's first stage never goes last, where the port would read it.
+# The core chains stay within the scan target's 10% of each other in length,
+# so a chain that has reached it takes no more flops.
+set chain_balance 1.10
 set chain_report {}
 foreach entry $plan_flops {
     set name [lindex $entry 0]
     set inst [dict get $new_flops $name]
     set domain [dict get $flop_domains $name]
+    set shortest ""
+    dict for {chain names} $chains {
+        if {[dict get $chain_clocks $chain] ne $domain} continue
+        if {$shortest eq "" || [llength $names] < $shortest} {
+            set shortest [llength $names]
+        }
+    }
     set best ""
     dict for {chain names} $chains {
         if {[dict get $chain_clocks $chain] ne $domain} continue
+        if {$domain eq "core_clk" && [llength $names] + 1 > $chain_balance * $shortest} continue
         for {set index 0} {$index < [llength $names]} {incr index} {
             set length [distance $inst [find_inst [lindex $names $index]]]
             if {$best eq "" || $length < $best_length} {

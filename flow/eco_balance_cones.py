@@ -612,6 +612,7 @@ def main():
     parser.add_argument("--force-changed", default="", help="registers treated as changed")
     parser.add_argument("--force-new", default="", help="registers copied as new ones, named NAME_copy")
     parser.add_argument("--prefix", default="eco_balance")
+    parser.add_argument("--no-reuse", action="store_true", help="copy whole cones down to registers and ports")
     arguments = parser.parse_args()
 
     library = {}
@@ -740,12 +741,12 @@ def main():
         if release.leaf(net) is not None or gate_class(master) in ("BUF", "TIEHI", "TIELO"):
             continue
         structure, simulation = release_signatures.of(net)
-        release_structure.setdefault(structure, (net, cell))
+        release_structure.setdefault(structure, (net, cell, pin))
         if simulation not in (0, MASK):
-            release_simulation.setdefault(simulation, (net, cell))
+            release_simulation.setdefault(simulation, (net, cell, pin))
     reuse = {}
     candidates = []
-    for cell, master in cells.items():
+    for cell, master in ({} if arguments.no_reuse else cells).items():
         for pin, net in patched.netlist.connections[cell].items():
             if library[master][pin]["direction"] != "output":
                 continue
@@ -808,7 +809,7 @@ def main():
             lines.append(f"net\t{key}\tpin\t{odb_name(leaf[1], bits)}\t{leaf[2]}")
         elif leaf[0] == "net":
             release_bits = release.netlist.vector_bits
-            lines.append(f"net\t{key}\trelease\t{odb_name(leaf[1], release_bits)}\t{odb_name(leaf[2], release_bits)}")
+            lines.append(f"net\t{key}\trelease\t{odb_name(leaf[2], release_bits)}\t{leaf[3]}")
         else:
             raise Failure(f"net {net} at a cone's edge: {leaf}")
         return key
