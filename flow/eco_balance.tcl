@@ -232,7 +232,6 @@ puts "eco_balance: plan of [llength $plan_cells] cells, [llength $plan_flops] ne
     [llength $plan_icgs] new clock gates, [llength $plan_changed] changed endpoints,\
     [llength $plan_removed] removals"
 
-global_route -start_incremental
 remove_fillers
 set touched {}
 proc touch {net} {
@@ -502,6 +501,10 @@ foreach entry $plan_icgs {
     [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
     touch [[$neighbour findITerm CLK] getNet]
 }
+# A leaf takes at most eight new flops, so that its slew stays near the
+# release's.
+set leaf_limit 8
+set leaf_loads {}
 set flop_domains {}
 foreach entry $plan_flops {
     lassign $entry name master data_key output_key clock_kind clock_name clock_age
@@ -515,8 +518,19 @@ foreach entry $plan_flops {
         if {![dict exists $registers_by_root $root]} {
             error "eco_balance: no register of the release on clock $root for $name"
         }
-        set neighbour [nearest $inst [dict get $registers_by_root $root]]
+        set candidates {}
+        foreach register [dict get $registers_by_root $root] {
+            set leaf [[[$register findITerm CLK] getNet] getName]
+            if {![dict exists $leaf_loads $leaf] || [dict get $leaf_loads $leaf] < $leaf_limit} {
+                lappend candidates $register
+            }
+        }
+        if {[llength $candidates] == 0} {
+            set candidates [dict get $registers_by_root $root]
+        }
+        set neighbour [nearest $inst $candidates]
         set clock_net [[$neighbour findITerm CLK] getNet]
+        dict incr leaf_loads [$clock_net getName]
         set domain [clock_root [[$neighbour findITerm CLK] getNet]]
         if {$clock_kind eq "icg"} {
             set domain [clock_root [[[find_inst $clock_name] findITerm CLK] getNet]]
@@ -729,49 +743,57 @@ if {[info exists removed_outputs]} {
 puts "eco_balance: [llength $swept] gates swept, $empty_nets empty nets removed"
 step_done sweep
 
-# Repair of the new cells alone
-# Every cell and net of the release that the ECO did not touch is held, so
-# that repair sizes and buffers only the new logic.
+# Repair of the new logic
+# Release cells away from the new and changed nets are held, with their
+# nets. The resizer cannot buffer a net with a held load, so the release
+# cells on those nets stay free, and repair may size them too. Buffer
+# removal, cloning and pin swaps stay off.
+# The constraints are read again, since their register lists were made
+# before the new flops existed.
+source [file join [file dirname [info script]] flow_constraints.tcl]
 estimate_parasitics -placement
-set held_insts {}
+set held {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-        lappend held_insts $inst
-        $inst setDoNotTouch 1
-    }
-}
-set held_nets {}
-foreach net [$block getNets] {
-    if {[signal_net $net] && ![dict exists $touched [$net getName]]} {
-        lappend held_nets $net
-        $net setDoNotTouch 1
-    }
-}
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -skip_pin_swap -setup_margin 10
-
-# Hold buffers go in front of the loads, so the release's cells on the new
-# nets must let their pins move to a buffer. Hold repair sizes no cell of
-# the design.
-foreach inst $held_insts {
+    if {![dict exists $before [$inst getName]]} continue
+    set boundary 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
-            $inst setDoNotTouch 0
+            set boundary 1
             break
         }
     }
+    if {!$boundary} {
+        lappend held $inst
+    }
 }
+foreach net [$block getNets] {
+    if {[signal_net $net] && ![dict exists $touched [$net getName]]} {
+        lappend held $net
+    }
+}
+foreach object $held {
+    $object setDoNotTouch 1
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 10
-foreach object [concat $held_insts $held_nets] {
+foreach object $held {
     $object setDoNotTouch 0
 }
 step_done repair
 
-# Placement of the new cells alone
+# Placement of the new and resized cells alone. A threshold swap keeps the
+# cell's footprint and stays in place.
+proc footprint {master_name} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
+    return $base
+}
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -865,7 +887,21 @@ if {[llength $failures] > 0} {
     write_db $build/eco_balance/failed.odb
     error "eco_balance: [join $failures {; }]"
 }
-global_route -end_incremental -congestion_report_file $reports/eco_balance_congestion.rpt
+# Global routing of the whole design
+# Incremental global routing crashed (signal 11 in updateDirtyRoutes) after
+# 20 minutes on some 3,400 changed nets, so every net gets new guides with
+# the global-route stage's adjustments. Nets that keep their wires keep
+# them, and the guides serve only the nets routed again.
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+file delete -force $reports/eco_balance_congestion.rpt
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/eco_balance_congestion.rpt
+set overflow 0
+if {[file exists $reports/eco_balance_congestion.rpt]} {
+    set overflow [regexp -all {violation type} [read [open $reports/eco_balance_congestion.rpt]]]
+}
+puts "eco_balance: $overflow overflowed gcells after global routing"
 global_connect
 step_done global_route
 
