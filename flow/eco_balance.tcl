@@ -475,6 +475,30 @@ for {set round 0} {$round < 3} {incr round} {
     }
 }
 
+# Spread the new cells
+# At the centre of their pins the new cells packed the middle of the die, and
+# global routing overflowed 3,693 gcells there. Global placement with every
+# release cell locked moves only the new cells, to the release's density.
+set spread_locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $placed_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend spread_locked $inst
+}
+
+# Incremental placement works only on cells that are not placed yet.
+foreach inst $new_insts {
+    $inst setPlacementStatus NONE
+}
+global_placement -incremental -skip_io -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+foreach inst $spread_locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $new_insts {
+    $inst setPlacementStatus PLACED
+}
+step_done spread
+
 proc distance {inst other} {
     lassign [$inst getLocation] x y
     lassign [$other getLocation] u v
