@@ -718,3 +718,27 @@ previous lend, hold), ``effective``,                   of the released tree
 We judged the admission path with the pair check before the ECO by running the patched RTL through the frozen
 flow to placement in a folder of its own (run eco_balance_trial): the ready flops kept +40.9 ps of setup at SS
 against +53.0 ps in release 1.1, above the 30 ps placement margin, so the compare needed no rearranging.
+
+ECO stage
+~~~~~~~~~
+
+``make eco-balance`` patches a copy of the sources, synthesizes it with the release's unchanged script, and then
+works on the release's final database. The cone step matches registers by name and finds the new registers and
+those whose next-state function changed, by a structural signature of each cone, random patterns and a Yosys
+proof in turn. It copies the fan-in cones of those registers from the patched netlist, stopping at ports, macro
+pins, registers and any release net proven to compute the same function. The stage then points the changed
+registers at their new cones, gives each new flop the clock leaf of its nearest register on the same clock or
+clock gate, sweeps the gates left without loads, and splices each new flop into the nearest chain of its clock.
+New cells are placed with every release cell locked, repair touches only new cells and the release cells on
+changed nets, and only nets whose pins changed are routed again before fill, the final database and the GDS.
+
+The ECO's own targets follow from the patch. The patched synthesis is 669 cells and 95 flops above the
+release's, and a fifth more for repair buffers gives at most 1,000 cells added. A new cell joins about one and a
+half nets that were not there before or changed their pins, so at most 1,500 nets are routed again. Only new and
+resized cells move, so no release cell moves. These stand as goals in the ECO level's configuration.
+
+The stage does not reach them yet. Synthesis maps the admission logic of the ready flops afresh around the pair
+check, so their cones share few nets with the release, and the cone step copies 2,110 gates. Their nets run into
+the middle of the die, where global routing overflowed in every run so far (runs/eco_balance.rst). The plan is
+therefore to shape the patch so that the released admission logic is reused as it stands, with the effective pair
+under the release's register names, and to let the stage move a changed register to another clock.

@@ -79,6 +79,21 @@ scheme = "qualified"
 from = ["u_apb_regs.quota_data", "u_apb_regs.counter_data"]
 reason = "handshake words, held from before the request rises until the acknowledge falls, and taken only on the synchronized request"
 
+# The ECO's own targets, derived in the plan from the patch: the patched
+# synthesis is 669 cells and 95 flops above the release's, a fifth more for
+# repair buffers gives 1,000 cells, and placement moves no release cell.
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
+
 # The released final database, rebuilt by make from the frozen flow
 [frozen]
 start = "build/flow/final.odb"

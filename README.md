@@ -9,18 +9,61 @@ its own clock.
 
 ![Routed layout: signal wiring on M2 to M7, snapshot banks in two columns a side, log SRAMs to the south, sensor at the map tables' centroid](doc/images/layout_routed.png)
 
-The picture is the routed and filled layout of release 1.1 (run closure_second; signal layers M2 to M7, SRAM and
-sensor outlines in red), drawn from the GDS by `make final-report` (flow/final_report.tcl and flow/layout_routed.py).
+The picture is the routed and filled layout of release 1.1 (run closure_second, whose layout run release_clean
+rebuilt from an empty build folder figure for figure; signal layers M2 to M7, SRAM and sensor outlines in red),
+drawn from the GDS by `make final-report` (flow/final_report.tcl and flow/layout_routed.py).
+
+## Releases
+
+A release is marked by its commit and a row in runs/releases.csv.
+
+| Release | Commit | Function | State |
+|---|---|---|---|
+| 1.0 | 5f6d264 | rename, checkpoints, quotas set over APB | SIGNOFF OPEN with two items pending (run closure_full) |
+| 1.1 | 70aad7b | the same | signed off: SIGNOFF PASS with 28 checks (runs closure_second and release_clean) |
+| 1.2 | not built | dynamic quota rebalancing added as a functional ECO | not signed off: the ECO stage does not yet reach a routed database |
+
+Release 1.1 is the hand-off. Release 1.2 is work in progress, and the next section says where it stands.
+
+## Release 1.2: quota rebalancing (not signed off)
+
+Release 1.2 adds dynamic quota rebalancing, specified in doc/balance.rst ("Quota rebalancing (release 1.2)"), with
+the interface changes listed in doc/interface.rst. A thread that its quota holds back borrows the headroom that
+the other thread leaves unused, up to the other thread's occupancy, groups in flight and a reserve of 8 tags, and
+gives it back as soon as the other thread needs it. A pair check keeps both threads within QUOTA0 + QUOTA1, so four
+tags always stay outside the quotas. The change is an ECO in the form the specification gives for a late change:
+the release 1.1 RTL, bench and flow scripts are unchanged and `make` still rebuilds release 1.1 exactly, the RTL,
+model and bench changes are eco/balance.patch, which make applies to a copy under build/eco_balance/src, and the
+ECO level has its own sign-off configuration, signoff/olkhon_rat_balance.toml, with the same locked limits, a
+`[frozen]` table and its own targets.
+
+What passes on the ECO level, from CI and from `signoff run signoff/olkhon_rat_balance.toml --only
+lock,design,bench,coverage,mutants` at commit dcd5f05:
+
+| Check | Result |
+|---|---|
+| Bench, twelve runs with the rebalancing on | pass; 4.00 uops per cycle sustained with the lend at 0 and at its largest; flush latency 6 (limit 6) in both |
+| Borrower's rate, thread 0 quota-limited with thread 1 idle | 2.42 uops per cycle with the rebalancing on, 1.25 with it off |
+| Review rows B12 to B20 (doc/design_review.rst) | each has its bench case, and the restore rule's case fails on the RTL without it |
+| Line and branch coverage | pass (at least 90%) |
+| Mutants | pass; one survivor, a stray log SRAM read that no port shows, caught by the project's SRAM probe in `make bench` |
+| `signoff run --early` on the ECO level's synthesized netlist, four-state check of the patched RTL | pass |
+| Admission timing with the pair check, patched RTL placed in a folder of its own | ready flops +40.9 ps at SS against +53.0 ps in release 1.1 (run eco_balance_trial) |
+
+What does not: the ECO stage copies 2,110 patched gates into the released database, against a few hundred planned,
+because synthesis maps the admission logic afresh around the pair check. Their nets end in the crowded middle of the
+die, and in three runs global routing overflowed (3,693 and 2,086 gcells) or crashed, and detailed routing did
+not converge (runs/eco_balance.rst). There is therefore no routed ECO database, and the ECO level's layout,
+timing, power, DRC, LVS and `[frozen]` checks, its views and its own scripts have not run. Each stands in
+signoff/pending with this cause. The ECO's own targets (at most 1,000 cells added, no release cell moved, at most
+1,500 nets routed again) are missed in every run so far.
 
 ## Release 1.1
 
-The block is signed off. Release 1.1 is tagged v1.1, and its figures come from run closure_second
-(runs/closure_second.rst): `make signoff` at commit 84334b3 gave SIGNOFF PASS with 28 checks passing, and the
-project's own scripts (check-final, scan-sim, metrics, xcheck) and `make views-check` all passed. Its build folder
-took the stages up to detailed routing from run closure_full, a `make signoff` from a clean checkout of commit
-474f6b8 with `FLOW_THREADS=12`. make showed those stages' inputs equal by content hash and redid the ECO rounds, the
-final stage, the GDS and the views with the flow of 8d4875a. `signoff run --release` on the same build also gave
-SIGNOFF PASS, with 29 checks passing. The commits after 84334b3 add only records.
+The block is signed off. `make signoff` at commit 70aad7b from an empty build folder with `FLOW_THREADS=12` (run
+release_clean, 2 hours) gave every figure of the table below, equal to run closure_second's, with the project's
+own scripts passing. Its lock check failed only because the ECO level's locked limits were added after that
+commit; at commit 2a71641, on the same build, signoff gave SIGNOFF PASS with 28 checks passing.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -43,12 +86,12 @@ SIGNOFF PASS, with 29 checks passing. The commits after 84334b3 add only records
 | DRC, LVS | no class of error beyond a stock block's | 0 judged DRC markers; LVS clean | signoff drc and lvs |
 | Equivalence, gate-level bench, crossings, structure, power grid, placement, macros, constraints | as signoff | pass | signoff |
 
-Every figure is from run closure_second. Every SRAM figure rests on the kit's typical-only abstract with a 10%
+Every figure is from runs closure_second and release_clean, which agree. Every SRAM figure rests on the kit's typical-only abstract with a 10%
 derate, so it is an estimate. The IR figures carry the kit's SRAM Liberty power with the specification's macro power
 added on top (122.7 of the 131.5 mW). FF hold meets its limit with no room: +0.014 ps on the east input
 `bru_flush_snap_id[1]`.
 
-Closed since release 1.0 (tag v1.0, run closure_full, SIGNOFF OPEN with two items pending): the two end-of-line
+Closed since release 1.0 (run closure_full, SIGNOFF OPEN with two items pending): the two end-of-line
 markers at a log SRAM's pins, and the clock slew of 93.5 ps at TT on two registers that the tree builder had hung on
 trunk nets. The Liberty models now carry each output's clock-to-output as the block times it at every load, where
 they were up to 33 ps early before (runs/views_readback.rst).
@@ -68,7 +111,8 @@ installed from a registry.
 
 This runs, and counts, the checks that CI runs on every landing:
 
-- `signoff run signoff/olkhon_rat.toml --only lock,design,bench,coverage,mutants`;
+- `signoff run signoff/olkhon_rat.toml --only lock,design,bench,coverage,mutants`, and the same for the ECO level
+  (signoff/olkhon_rat_balance.toml) on the sources that eco/balance.patch makes;
 - the flow through placement (`make place`), then `make check-flow`, which fails on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply pin;
 - `signoff run --early` on the placed database (`make early`);
@@ -80,9 +124,11 @@ This runs, and counts, the checks that CI runs on every landing:
 - `make scan-sim`, a shift simulation of the stitched netlist through every chain, and the same on a cut chain,
   which must fail;
 - `make xcheck`, a four-state Icarus run in which no control output may be unknown after reset, and the same run
-  without a reset, which must fail.
+  without a reset, which must fail;
+- for the ECO level, synthesis of the patched sources, `signoff run --early` on that netlist (`make early-balance`)
+  and the four-state run on the patched RTL (`make xcheck-balance`).
 
-It took 16 minutes on a clean clone at commit 0fc2f43, with an empty HOME, beside a sign-off run. `make bench` runs
+It took 18 minutes on a clean clone at commit 5e91123, with an empty HOME, beside other runs. `make bench` runs
 the twelve bench runs alone in about a minute; it also compiles in tb/olkhon_rat_sram_probe.sv, which checks the
 SRAM enables from inside the design and which sign-off's bench, held to the ports, leaves out.
 
@@ -90,22 +136,28 @@ SRAM enables from inside the design and which sign-off's bench, held to the port
 
     make signoff
 
-This rebuilds everything from a clean checkout to GDS through the ECO stage (`make final gds views final-report
-power-sources`), runs `signoff run signoff/olkhon_rat.toml --record` in full, and then the project's own scripts
-for what the command does not measure: `make check-final` (the floorplan and scan check on the routed database),
-`make scan-sim`, `make metrics` (insertion delay and skew of each clock at SS and FF, utilization, SLVT share,
-sensor distance, and the IR drop at the sensor's supply pins from the sign-off ir output) and `make xcheck`. Run
-closure_full took about an hour and three quarters with 12 threads (runs/closure.rst has each stage's time). The
-block is flat, so signoff's timing is its flat timing and no hierarchy script is needed.
+This rebuilds release 1.1 from a clean checkout to GDS with its views (`make final gds views-release-1.1
+power-sources`), runs `signoff run signoff/olkhon_rat.toml --record` in full, and then the project's own scripts for
+what the command does not measure: `make check-final` (the floorplan and scan check on the routed database), `make
+scan-sim`, `make metrics` (insertion delay and skew of each clock at SS and FF, utilization, SLVT share, sensor
+distance, and the IR drop at the sensor's supply pins from the sign-off ir output) and `make xcheck`. It then runs
+the ECO on that database (`make eco-balance views final-report-balance`), signoff on the ECO level, and the same
+scripts on the ECO's database, with the four-state run on the patched RTL and on the routed netlist
+(`make xcheck-netlist-balance`, scripts/xcheck_netlist.sh, and its case without a reset, which must fail). The
+release part took 2 hours with 12 threads (run release_clean). The ECO part fails today at its routing, as the
+section on release 1.2 says. The block is flat, so signoff's timing is its flat timing and no hierarchy script is
+needed.
 
 ## Hand-off views
 
-`make views` writes the LEF abstract, the netlist, Liberty and SPEF at SS and FF (one corner per session) and the
-SDC of each mode from the final database, and `make gds` the GDS. The models' output tables are timed again at each
-load with the block's parasitics, since `write_timing_model` leaves the block's own output wire out of them. `make views-check` reads each one back in the tool
-that uses it: LEF and Liberty in OpenROAD with the block placed in a small wrapper, the netlist and SPEF in
-OpenSTA, the GDS in KLayout against the LEF, and the same on bad views, which must fail. What the views rest on and
-how the block is to be placed and fed are in the integration notes (doc/integration.rst), and the sensor's
+`make views-release-1.1` writes the LEF abstract, the netlist, Liberty and SPEF at SS and FF (one corner per
+session) and the SDC of each mode from release 1.1's final database, and `make gds` the GDS. `make views` and
+`make views-check` do the same for the ECO's final database, which release 1.2 will hand off, and fail until it
+exists. The models' output tables are timed again at each load with the block's parasitics, since
+`write_timing_model` leaves the block's own output wire out of them. `make views-check-release-1.1` reads each view
+back in the tool that uses it: LEF and Liberty in OpenROAD with the block placed in a small wrapper, the netlist and
+SPEF in OpenSTA, the GDS in KLayout against the LEF, and the same on bad views, which must fail. What the views rest
+on and how the block is to be placed and fed are in the integration notes (doc/integration.rst), and the sensor's
 placement and the IR drop at its pins in doc/sensor.rst.
 
 ## Layout of the repository
@@ -119,6 +171,7 @@ placement and the IR drop at its pins in doc/sensor.rst.
 | tb/ | the top-level bench, the four-state check and the scan shift bench |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | one script per stage from synthesis to GDS, the hand-off views, checks and reports |
-| signoff/ | the sign-off configuration, the locked limits, the generated bump sources and the pending list |
-| doc/ | plan (the specification with floorplan and clocking), interface specification, design review, integration and sensor notes |
+| eco/ | balance.patch, the RTL, model and bench changes of release 1.2 |
+| signoff/ | the sign-off configurations of both levels, the locked limits, the generated bump sources and the pending list |
+| doc/ | plan (the specification with floorplan and clocking), interface specification, the rebalancing specification, design review, integration and sensor notes |
 | runs/ | the run table and a record of each run that decided something |
