@@ -7,14 +7,18 @@ say what integration receives, what each view rests on, and how the block is pla
 a note of its own ("Thermal sensor placement and supply").
 
 Unless a row says otherwise, figures come from the routed database of release 1.1, run closure_second, which
-signoff passes in full.
+signoff passes in full and run release_clean rebuilt from an empty build folder with the same figures. Release 1.2
+(quota rebalancing) has no routed database yet, so release 1.1 is what integration receives. Release 1.2 changes
+no port, pin or budget, only registers and admission behind the ports (interface specification, "Changes in
+release 1.2").
 
 Hand-off views
 --------------
 
 Every view is written from the final routed and filled database, ``final.odb`` in the flow's build folder
-(build/flow, or the folder that ``FLOW_BUILD`` names). ``make gds`` writes the GDS there and ``make views`` writes
-the rest into its views folder. make writes a view again whenever that database or the view's script changes.
+(build/flow, or the folder that ``FLOW_BUILD`` names). ``make gds`` writes the GDS there and ``make
+views-release-1.1`` writes the rest into its views folder (``make views`` does the same for the ECO's database of
+release 1.2, in build/eco_balance/flow). make writes a view again whenever that database or the view's script changes.
 Only the sensor's views are committed, in views/ of the repository.
 
 ===========  ============================  ==============================================  =====================

@@ -9,7 +9,9 @@ setup and 400 ps clock to output. Its 10-bit code is read over APB and its alarm
 note gives the sensor as placed in the routed design, how it is fed, and the static IR drop at its pins.
 
 Unless a row says otherwise, the figures come from the routed and filled database of run closure_second, release
-1.1 (run record "Closure of the last two misses").
+1.1 (run record "Closure of the last two misses"), which run release_clean rebuilt from an empty build folder with
+the same sensor distance and pin drop. Release 1.2 has no routed database yet, so its note on the sensor's pins
+is still to come. Its ECO places new cells with every release cell, the sensor among them, locked.
 
 Position
 --------
