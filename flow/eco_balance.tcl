@@ -145,6 +145,22 @@ extract $release/final.odb $build/eco_balance/release.spef $build/eco_balance/ex
 set before_figures [timing_figures]
 step_done extract_before
 
+# Nets on the release's tight hold paths at FF keep their wires, since the
+# routing below redoes most of the others and the tightest input path holds
+# by a fraction of a picosecond.
+set hold_keep_margin 10
+set hold_kept {}
+foreach path_end [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $hold_keep_margin] {
+    foreach pin [[$path_end path] pins] {
+        set net [$pin net]
+        if {$net ne "NULL"} {
+            dict set hold_kept [get_full_name $net] 1
+        }
+    }
+}
+puts "eco_balance: [dict size $hold_kept] nets on FF hold paths within $hold_keep_margin ps"
+
 # The release as it stands
 set before {}
 foreach inst [$block getInsts] {
@@ -479,23 +495,27 @@ for {set round 0} {$round < 3} {incr round} {
 # At the centre of their pins the new cells packed the middle of the die, and
 # global routing overflowed 3,693 gcells there. Global placement with every
 # release cell locked moves only the new cells, to the release's density.
-set spread_locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $placed_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend spread_locked $inst
-}
+# ECO_SPREAD=0 leaves them at the centre of their pins.
+set spread [expr {[info exists ::env(ECO_SPREAD)] ? $::env(ECO_SPREAD) : 1}]
+if {$spread} {
+    set spread_locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $placed_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend spread_locked $inst
+    }
 
-# Incremental placement works only on cells that are not placed yet.
-foreach inst $new_insts {
-    $inst setPlacementStatus NONE
-}
-global_placement -incremental -skip_io -routability_driven -density 0.60 -pad_left 1 -pad_right 1
-foreach inst $spread_locked {
-    $inst setPlacementStatus PLACED
-}
-foreach inst $new_insts {
-    $inst setPlacementStatus PLACED
+    # Incremental placement works only on cells that are not placed yet.
+    foreach inst $new_insts {
+        $inst setPlacementStatus NONE
+    }
+    global_placement -incremental -skip_io -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+    foreach inst $spread_locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $new_insts {
+        $inst setPlacementStatus PLACED
+    }
 }
 step_done spread
 
@@ -911,22 +931,99 @@ if {[llength $failures] > 0} {
     write_db $build/eco_balance/failed.odb
     error "eco_balance: [join $failures {; }]"
 }
+write_db $build/eco_balance/placed.odb
+# Nets that keep their wires
+# With the other wires kept, the new nets' guides ran through routing that
+# the release's wires already filled, and detailed routing started at 44,000
+# to 60,000 markers and did not converge in three runs. The signal nets are
+# therefore routed again as the release's own stage routed them, on guides of
+# the whole design, except the clock tree, the ports' and macros' nets, and
+# nets on the tight hold paths above.
+proc clock_nets {} {
+    global block
+    set nets {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || ![regexp -nocase {^clk$|clock} [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            for {set depth 0} {$depth < 64 && $net ne "NULL" && ![dict exists $nets [$net getName]]} {incr depth} {
+                dict set nets [$net getName] 1
+                set driver [net_driver $net]
+                if {$driver eq "NULL"} break
+                set master [[[$driver getInst] getMaster] getName]
+                if {[string match ICG* $master]} {
+                    set net [[[$driver getInst] findITerm CLK] getNet]
+                } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+                    set net [[[$driver getInst] findITerm A] getNet]
+                } else {
+                    break
+                }
+            }
+        }
+    }
+    return $nets
+}
+set kept_clock [clock_nets]
+set kept 0
+set ripped 0
+foreach net [$block getNets] {
+    if {![signal_net $net] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+    set keep [expr {[dict exists $kept_clock [$net getName]] || [dict exists $hold_kept [$net getName]]
+        || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0}]
+    if {!$keep} {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set keep 1
+                break
+            }
+        }
+    }
+    if {$keep} {
+        incr kept
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] $net
+    incr ripped
+}
+puts "eco_balance: $kept nets keep their wires, $ripped more routed again"
+
 # Global routing of the whole design
-# Incremental global routing crashed (signal 11 in updateDirtyRoutes) after
-# 20 minutes on some 3,400 changed nets, so every net gets new guides with
-# the global-route stage's adjustments. Nets that keep their wires keep
-# them, and the guides serve only the nets routed again.
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+# The release's adjustments hold back routing for the router's speed. When the
+# new cells overflow them, the stage routes once more with each lowered by
+# 0.1, and starts detailed routing only without overflow.
+proc global_route_overflow {adjustments report} {
+    foreach {layer adjustment} $adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    file delete -force $report
+    global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set overflow [regexp -all {violation type} [read $channel]]
+    close $channel
+    return $overflow
 }
-file delete -force $reports/eco_balance_congestion.rpt
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/eco_balance_congestion.rpt
-set overflow 0
-if {[file exists $reports/eco_balance_congestion.rpt]} {
-    set overflow [regexp -all {violation type} [read [open $reports/eco_balance_congestion.rpt]]]
+set eco_adjustments $routing_adjustments
+set overflow [global_route_overflow $eco_adjustments $reports/eco_balance_congestion.rpt]
+puts "eco_balance: $overflow overflowed gcells after global routing at $eco_adjustments"
+if {$overflow > 0} {
+    set lowered {}
+    foreach {layer adjustment} $routing_adjustments {
+        lappend lowered $layer [expr {max(0.0, $adjustment - 0.1)}]
+    }
+    set eco_adjustments $lowered
+    set overflow [global_route_overflow $eco_adjustments $reports/eco_balance_congestion.rpt]
+    puts "eco_balance: $overflow overflowed gcells after global routing at $eco_adjustments"
 }
-puts "eco_balance: $overflow overflowed gcells after global routing"
+if {$overflow > 0} {
+    write_db $build/eco_balance/global_route_overflow.odb
+    error "eco_balance: $overflow overflowed gcells after global routing, see $reports/eco_balance_congestion.rpt"
+}
 global_connect
+write_db $build/eco_balance/global_route.odb
 step_done global_route
 
 # Routing, with the release ECO's retry after DRT-1231 on pins of nets that
@@ -1036,6 +1133,8 @@ puts $report "cells_removed $removed"
 puts $report "cells_resized [llength $resized]"
 puts $report "cells_moved [llength $moved]"
 puts $report "nets_rerouted [dict size $touched]"
+puts $report "nets routed again beyond the changed ones $ripped, wires kept $kept"
+puts $report "global-route adjustments $eco_adjustments"
 puts $report "cone cells [llength $plan_cells], repair cells [expr {[llength $added] - [llength $plan_cells] - [llength $plan_flops] - [llength $plan_icgs]}]"
 puts $report "gates swept [llength $swept], registers removed [llength $plan_removed]"
 puts $report "new flops [llength $plan_flops], new clock gates [llength $plan_icgs], changed endpoints [llength $plan_changed]"
