@@ -145,21 +145,43 @@ extract $release/final.odb $build/eco_balance/release.spef $build/eco_balance/ex
 set before_figures [timing_figures]
 step_done extract_before
 
-# Nets on the release's tight hold paths at FF keep their wires, since the
-# routing below redoes most of the others and the tightest input path holds
-# by a fraction of a picosecond.
-set hold_keep_margin 10
+# Nets that keep their wires when the rest is routed again: every net from
+# an input port to its first register, and every net on an FF hold path
+# within 20 ps. Sign-off reads east-input hold up to 10 ps below our
+# extraction, and the tightest input path holds by a fraction of a picosecond.
+set hold_keep_margin 20
 set hold_kept {}
-foreach path_end [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 \
+foreach path_end [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 5 \
         -slack_max $hold_keep_margin] {
     foreach pin [[$path_end path] pins] {
         set net [$pin net]
         if {$net ne "NULL"} {
-            dict set hold_kept [get_full_name $net] 1
+            dict set hold_kept [[sta::sta_to_db_net $net] getName] 1
         }
     }
 }
-puts "eco_balance: [dict size $hold_kept] nets on FF hold paths within $hold_keep_margin ps"
+set input_nets {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+        lappend input_nets [$bterm getNet]
+    }
+}
+while {[llength $input_nets] > 0} {
+    set net [lindex $input_nets end]
+    set input_nets [lrange $input_nets 0 end-1]
+    if {[dict exists $hold_kept [$net getName]]} continue
+    dict set hold_kept [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [is_register [$master getName]] || [$master isBlock]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend input_nets [$output getNet]
+            }
+        }
+    }
+}
+puts "eco_balance: [dict size $hold_kept] nets on FF hold paths within $hold_keep_margin ps or behind input ports"
 
 # The release as it stands
 set before {}
@@ -865,6 +887,9 @@ foreach inst [$block getInsts] {
     lassign [dict get $before $name] master location orient
     if {$master ne [[$inst getMaster] getName]} {
         lappend resized $name
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
     }
     if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
         lappend moved $name
@@ -932,13 +957,14 @@ if {[llength $failures] > 0} {
     error "eco_balance: [join $failures {; }]"
 }
 write_db $build/eco_balance/placed.odb
+
 # Nets that keep their wires
 # With the other wires kept, the new nets' guides ran through routing that
 # the release's wires already filled, and detailed routing started at 44,000
 # to 60,000 markers and did not converge in three runs. The signal nets are
 # therefore routed again as the release's own stage routed them, on guides of
 # the whole design, except the clock tree, the ports' and macros' nets, and
-# nets on the tight hold paths above.
+# nets kept above.
 proc clock_nets {} {
     global block
     set nets {}
@@ -989,9 +1015,10 @@ foreach net [$block getNets] {
 puts "eco_balance: $kept nets keep their wires, $ripped more routed again"
 
 # Global routing of the whole design
-# The release's adjustments hold back routing for the router's speed. When the
-# new cells overflow them, the stage routes once more with each lowered by
-# 0.1, and starts detailed routing only without overflow.
+# The release's adjustments hold back M2 and M3 for pin access, and the
+# layers above for the router. When the new cells overflow them, the stage
+# routes once more with M4 and above lowered by 0.1, and starts detailed
+# routing only without overflow.
 proc global_route_overflow {adjustments report} {
     foreach {layer adjustment} $adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -1012,7 +1039,11 @@ puts "eco_balance: $overflow overflowed gcells after global routing at $eco_adju
 if {$overflow > 0} {
     set lowered {}
     foreach {layer adjustment} $routing_adjustments {
-        lappend lowered $layer [expr {max(0.0, $adjustment - 0.1)}]
+        if {$layer in {M2 M3}} {
+            lappend lowered $layer $adjustment
+        } else {
+            lappend lowered $layer [expr {max(0.0, $adjustment - 0.1)}]
+        }
     }
     set eco_adjustments $lowered
     set overflow [global_route_overflow $eco_adjustments $reports/eco_balance_congestion.rpt]
@@ -1100,8 +1131,9 @@ report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $report
 step_done extract_after
 
 # Report
-if {[llength $new_markers] > 0} {
-    lappend failures "[llength $new_markers] new router markers"
+# Every net but a few was routed again, so no marker counts as the release's.
+if {[llength $markers] > 0} {
+    lappend failures "[llength $markers] router markers, [llength $new_markers] of them away from the release's"
 }
 foreach {key label} {setup_ss "setup slack at SS" hold_ff "hold slack at FF" hold_ss "hold slack at SS"} {
     if {[dict get $after_figures $key] < 0} {
