@@ -314,3 +314,100 @@ eco/balance.patch makes.
      - ``balance`` (12 rounds of a lowered QUOTA1 or a cleared enable written while the borrower flushes
        every other edge across the capture window; the bench cannot see which cycle the capture took, so each
        hold cycle is likely rather than certainly covered)
+
+Review of the ECO stage's routing
+---------------------------------
+
+The fourth ECO run changed the plan's rule that only nets whose pins changed are routed again: the stage now
+routes nearly every signal net again on guides of the whole design. A reader with no part in the change worked
+cases through the stage script against the requirements and the release's own ECO. Its rows follow, with what
+we did about each. The runs named are ECO runs in the run record of the rebalancing ECO, and signoff's checks
+of the ECO level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B21
+     - The stage kept only the nets of FF hold paths within 10 ps by its own extraction, one path an endpoint.
+       Sign-off reads east-input hold up to 10 ps below that extraction, so the nets behind
+       ``bru_flush_snap_id[1]`` (+0.014 ps at sign-off) could lose their wires, and a second path into the same
+       D pin was not protected.
+     - high
+     - Every net from an input port to its first register keeps its wires, and so does every net on the five
+       worst FF hold paths of each endpoint within 20 ps.
+     - the stage log's count of kept nets (13,160 on such paths and input cones, run eco_balance_e); signoff
+       ``slack`` at FF once a routed ECO database exists
+   * - B22
+     - The stage loads SS and FF only, so a TT hold path near its limit is rerouted and not judged before
+       sign-off. Setup at FF is not among the stage's criteria.
+     - medium
+     - None in the stage. Signoff's ``slack`` judges every corner on the ECO database.
+     - not yet run: signoff ``slack`` and ``corners`` at the ECO level
+   * - B23
+     - Routing most nets again moves timing as much as the release's own detailed routing did, which needed two
+       repair rounds afterwards. The stage only judges the result.
+     - high
+     - Open. The stage fails on any negative slack. No run has yet routed, so no routed timing was read.
+     - not yet run: the stage's report after detailed routing
+   * - B24
+     - Runs b and c had already routed every net globally, so keeping fewer wires alone does not lower the
+       global-route overflow.
+     - high
+     - The new cells stay at the centre of their pins, and M4 to M7 give back half of their hold-back
+       (overflow 524 gcells at the release's adjustments, 7 single-track gcells at half).
+     - runs eco_balance_d and eco_balance_e
+   * - B25
+     - A lowered hold-back on M2 and M3 brings back the pin-access shorts north of the sensor that the first full
+       pass showed at 0.25.
+     - medium
+     - M2 and M3 keep the release's 0.4 and 0.3; only M4 and above are lowered.
+     - the stage's global-route line (run eco_balance_e)
+   * - B26
+     - The M4 end-of-line spots at the log SRAMs' pin gaps, which the release cleared with a temporary blockage,
+       can come back on nets routed again.
+     - medium
+     - Open. The stage sets no blockage, and any router marker fails it.
+     - not yet run: the stage's marker list after detailed routing
+   * - B27
+     - A marker within 1 um of the release's one leftover marker counted as old, though that marker was against a
+       blockage that no longer exists.
+     - low
+     - Any router marker fails the stage.
+     - the stage's failure criteria in flow/eco_balance.tcl, not yet met by a run
+   * - B28
+     - A release cell resized in place kept the wires of its nets where those nets were kept, drawn to the old
+       master's pins.
+     - medium
+     - Every net of a resized cell is routed again.
+     - the stage's count of nets to route again (3,500 in run eco_balance_e)
+   * - B29
+     - The kept hold nets were keyed by the timer's name and looked up by the database's, which could differ on
+       escaped brackets.
+     - low
+     - The set is keyed by the database net.
+     - the stage log's count of kept nets
+   * - B30
+     - The slew criterion compares counts, and a clock leaf that gets new flops is routed again without a clock
+       slew or port skew check in the stage. A DRT-1231 retry can also take the wires of a kept net.
+     - low
+     - None in the stage. Signoff's ``electrical`` and ``clocks`` judge each pin and leaf.
+     - not yet run: signoff ``electrical`` and ``clocks`` at the ECO level
+   * - B31
+     - ``[frozen]`` has an empty ``except``, so placement fails on the swept and moved release cells and the clock
+       tree on the new flops. The change also takes nets_rerouted from 3,432 to some 33,000.
+     - medium
+     - The goal stands and is missed, listed in the pending list with its best figure. ``except`` is to be
+       filled from the stage's report once a routed database exists.
+     - not yet run: signoff ``frozen`` and ``goals`` at the ECO level
+   * - B32
+     - The requirements' form of the ECO still holds, but the plan's rule does not, and the plan, README and run
+       record still state it.
+     - medium
+     - The plan's ECO stage section, the README and the run record say how the stage routes now.
+     - a read of the plan against the stage script

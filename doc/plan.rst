@@ -729,16 +729,21 @@ proof in turn. It copies the fan-in cones of those registers from the patched ne
 pins, registers and any release net proven to compute the same function. The stage then points the changed
 registers at their new cones, gives each new flop the clock leaf of its nearest register on the same clock or
 clock gate, sweeps the gates left without loads, and splices each new flop into the nearest chain of its clock.
-New cells are placed with every release cell locked, repair touches only new cells and the release cells on
-changed nets, and only nets whose pins changed are routed again before fill, the final database and the GDS.
+New cells are placed at the centre of their pins with every release cell locked, and repair touches only new
+cells and the release cells on changed nets. The stage then routes the design again on guides of the whole
+design, keeping the wires of the clock network, of the ports' and macros' nets, of every net from an input port
+to its first register and of every net on an FF hold path within 20 ps. M4 to M7 route at half the release's
+hold-back, and M2 and M3 keep theirs for pin access. Fill, the final database and the GDS follow.
 
 The ECO's own targets follow from the patch. The patched synthesis is 669 cells and 95 flops above the
 release's, and a fifth more for repair buffers gives at most 1,000 cells added. A new cell joins about one and a
 half nets that were not there before or changed their pins, so at most 1,500 nets are routed again. Only new and
 resized cells move, so no release cell moves. These stand as goals in the ECO level's configuration.
 
-The stage does not reach them yet. Synthesis maps the admission logic of the ready flops afresh around the pair
-check, so their cones share few nets with the release, and the cone step copies 2,110 gates. Their nets run into
-the middle of the die, where global routing overflowed in every run so far (runs/eco_balance.rst). The plan is
-therefore to shape the patch so that the released admission logic is reused as it stands, with the effective pair
-under the release's register names, and to let the stage move a changed register to another clock.
+The stage does not reach them, and it has not yet produced a routed database. Synthesis maps the admission
+logic of the ready flops afresh around the pair check, so their cones share few nets with the release, and the
+cone step copies 2,110 gates. Feeding the compare from the release's own register names cut that only to 1,921
+in a trial. Routed among the release's kept wires, the new nets never converged, so the stage now routes nearly
+every net again, which misses the target on nets by design (about 33,000). Even so, detailed routing fell behind
+the release's own from its third pass, and five runs have now ended without a routed database. The run record
+"Rebalancing ECO on the released database" gives each run and what we would try next.

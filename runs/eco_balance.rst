@@ -2,7 +2,7 @@ Rebalancing ECO on the released database
 ========================================
 
 The ECO stage (``make eco-balance``, flow/eco_balance_cones.py and flow/eco_balance.tcl) takes the release 1.1
-final database that make rebuilt, copies in the patched logic and routes the changed nets. Three runs got as far
+final database that make rebuilt, copies in the patched logic and routes the changed nets. Five runs got as far
 as detailed routing, and none produced a routed database. Release 1.2 is therefore not built yet, and release
 1.1 stays the signed-off hand-off. This record gives what each run did, what stopped it, and what we would change.
 
@@ -27,8 +27,8 @@ Copying whole cones down to registers would bring in 4,373 gates, because ABC ma
 function halves that, but 2,110 gates remain, against the few hundred the plan expected. Their wires all run into
 the middle of the die, where the map read muxes and the admission logic already fill the routing.
 
-The three runs
---------------
+The first three runs
+--------------------
 
 Run eco_balance_a placed the new cells at the centre of their connected pins and legalized them with every
 release cell locked. ``global_route -end_incremental`` on the 3,432 changed nets then stopped with signal 11
@@ -41,38 +41,88 @@ its first three passes, some 35 minutes a pass on 6 threads, and we stopped it.
 
 Run eco_balance_c spread the new cells first, by incremental global placement at the release's density of 0.60
 with every release cell locked (GPL overflow 0.91 to 0.10). The cells moved off the band, but longer wires meant
-more repair, and the band still overflowed.
-
-=====================================  ===================  ===================
-Figure                                 eco_balance_b        eco_balance_c
-=====================================  ===================  ===================
-Cells added                            2,351                3,143
-Cells removed (swept)                  477                  477
-Release cells resized                  129                  211
-Release cells moved                    34                   52
-Nets to route again                    3,432                4,302
-Setup at SS after repair, estimates    +10.2 ps             -38.6 ps (8 endpoints)
-Hold after repair, estimates           +3.9 ps (53 buffers) -7.0 ps (389 buffers)
-Global-route overflow                  3,693 gcells         2,086 gcells
-Detailed-route violations              30,902 after pass 3  see below
-=====================================  ===================  ===================
+more repair, and the band still overflowed. Detailed routing went from about 43,900 violations to 17,600, 16,000,
+8,900, 6,200, 4,700 and 3,800 in its first seven passes, and the run ended there when the machine was replaced.
 
 Both runs were on a release build made from an empty folder: eco_balance_b on the copy of closure_second's
 build, eco_balance_c on release_clean's, which are equal figure for figure. eco_balance_b ran with 6 threads and
 eco_balance_c with 12.
 
+Register names for the effective pair (trial)
+---------------------------------------------
+
+The first three runs suggested shaping the patch so that admission reads the effective pair from the release's
+own ``quota_copy`` flops, behind their own clock gate, with the base pair moved to new flops. The release's
+compare would then see the same registers and could be reused as it stands. We tried this on a scratch copy of
+the patched sources, outside the project. The bench passed all twelve runs with the same figures, but the cone
+step still copied 1,921 gates against 2,110. The ready flops' cones alone take 844 of them, because ABC maps
+the admission logic afresh around the pair check whatever feeds the compare, and the synthesis script clears
+``keep`` on combinational wires. The patch was therefore left as it is.
+
+The design routed again
+-----------------------
+
+Runs b and c kept the wires of every release net and gave new guides to the whole design, so the new nets'
+guides ran through routing that the release's wires already filled. The fourth and fifth runs therefore route
+nearly every signal net again, on guides of the whole design, as the release's own stage routed them. The clock
+network, the nets of ports and macros, every net from an input port to its first register and every net on an FF
+hold path within 20 ps (five paths an endpoint) keep their wires. A reader who had no part in the change reviewed
+it first, and its rows are in the design review, section "Review of the ECO stage's routing".
+
+Run eco_balance_d ran two placements side by side on 6 threads each, on the release that run release_rebuild
+built from an empty folder on the new machine. With the new cells spread (eco_balance_d_spread), repair left setup at -38.6 ps at SS after 1,168
+buffers and hold needed 389 buffers, and global routing overflowed 609 gcells. With the cells at the centre of
+their pins (eco_balance_d), setup was +10.2 ps after 262 buffers, hold took 53, and 524 gcells overflowed. With
+M4 to M7 at half the release's hold-back, eco_balance_d left 7 gcells over by one track each, in a column at
+x = 104 um east of the sensor, and the stage stopped there by its rule.
+
+Run eco_balance_e (12 threads) is eco_balance_d with the lowered adjustments from the start and a few single-track
+overflows let through. Global routing left the same 7 gcells. Detailed routing then ran as follows::
+
+    eco_balance: 2351 cells added, 477 removed, 129 resized, 34 moved, 3500 nets to route again
+    eco_balance: 15962 nets keep their wires, 29582 more routed again
+    eco_balance: 7 overflowed gcells after global routing at M2 0.4 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+    Number of violations = 68553, 21770, 16773, 10332, 8757, 7937, 7209, 6826
+
+The release's own detailed routing went 38,252, 15,605, 15,928, 1,567, 385 in its first five passes, so the
+fifth run fell behind from the fourth pass on. From there it lost only 5 to 15% a pass, at 8 to 9 minutes a pass,
+so twenty passes would have left thousands of markers. We stopped it after the eighth, 70 minutes into detailed
+routing. The router writes its marker list only at its end, so we have no map of where the markers were.
+
+The release column is release 1.1's final database as signoff reads it (run release_rebuild). The ECO columns
+are the stage's own figures before detailed routing, with placement estimates, since no run got further. Slew,
+IR drop and signoff's markers were never read on an ECO database.
+
+=====================================  ==================  ===================  ===================  ===================
+Figure                                 release 1.1         eco_balance_b        eco_balance_c        eco_balance_e
+=====================================  ==================  ===================  ===================  ===================
+Cells added                            (46,123 placed)     2,351                3,143                2,351
+Cells removed (swept)                                      477                  477                  477
+Release cells resized                                      129                  211                  129
+Release cells moved                                        34                   52                   34
+Nets to route again                                        3,432                4,302                33,082
+Setup at SS                            +40.1 ps            +10.2 ps             -38.6 ps             +10.2 ps
+Hold at FF                             +0.014 ps           +3.9 ps (53 buf.)    -7.0 ps (389 buf.)   +3.9 ps (53 buf.)
+Global-route overflow                  0 gcells            3,693 gcells         2,086 gcells         7 gcells (1 track)
+Router markers                         0                   30,902 after pass 3  3,800 after pass 7   6,826 after pass 8
+=====================================  ==================  ===================  ===================  ===================
+
 Cause and next step
 -------------------
 
-The cause is the size of the copied logic, not the placement. Every one of the three runs adds over 2,000
-cells whose nets end in the most crowded part of the die, so the ECO needs as much new routing there as a new
-placement would. The plan's own targets (cells added at most 1,000, no release cell moved, at most 1,500 nets
-routed again) are missed by all three. The way forward we see is to shape the patch so that the released
-admission logic is reused as it stands: the effective pair held in registers under the release's names for the
-quota copy, so that the own compare keeps its release gates and only the pair check and the final gate of each
-ready flop are new. That needs the ECO to move a changed register to another clock, which the stage cannot yet
-do. A full reroute of the released design with the new cells, at the 30 minutes that the release's own detailed
-routing takes, is the other route, but it is no longer an ECO in the sense of the specification.
+The cause is the size of the copied logic. Every run adds over 2,000 cells whose nets end in the most crowded
+part of the die. Routed among the release's wires (runs a to c), the new nets found the routing already taken.
+Routed together with nearly every release net (runs d and e), global routing fitted with half the hold-back on
+M4 to M7, but the router did not converge as the release's own did. We think the 15,962 nets that keep their
+wires are the difference: the router holds them fixed in its first passes, and on a die this full the rest must
+route around wires that were laid for another placement. That is a guess, since no marker map was written.
+
+The plan's own targets (cells added at most 1,000, no release cell moved, at most 1,500 nets routed again) are
+missed by all five runs. The trial with the release's register names shows that reshaping the patch does not
+bring the cone down either. What we would try next, in order: keep only the clock network and the nets of the
+hold paths at FF within a few picoseconds, and repair hold after routing as the release's own ECO rounds do; or
+give the router the release's guides for the nets that keep their wires. A full new placement of the patched RTL
+would route, as run eco_balance_trial's placement suggests, but it is not an ECO on the released database.
 
 Not checked: no ECO run produced a final database, so signoff's layout, timing, power, DRC and LVS checks, the
 [frozen] check, the scan shift simulation and the four-state check on the ECO netlist were not run at the ECO

@@ -31,3 +31,21 @@ xcheck
 ================================  ==========================  ==========================
 
 The views were built (``make views``) but ``make views-check`` was not run in this job.
+
+Release 1.1 rebuilt on a new machine
+------------------------------------
+
+The build caches went with the machine, so before the ECO runs we rebuilt the release flow from an empty build
+folder at commit 9ac6ce8 (run release_rebuild), whose release 1.1 flow scripts, RTL and constraints are those of commit
+70aad7b. ``make final gds views-release-1.1 power-sources`` with ``FLOW_THREADS=12`` took 85 minutes of stage
+time (global route 18, detailed route 32, the two ECO rounds 21). We then ran signoff and the project's own
+scripts one by one rather than through ``make signoff``, since its ECO part had nothing to route yet::
+
+    signoff run signoff/olkhon_rat.toml -j 3
+    figures: ... setup_slack_ns=0.040055 hold_slack_ns=1.4e-05 ...
+    SIGNOFF PASS olkhon_rat: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make check-final scan-sim metrics xcheck: all pass (SCAN PASS: 8 chains, 984 shift cycles;
+    XCHECK PASS: 142 core cycles checked; sensor 5.2 um, pin drop 0.69% and 0.46%, SLVT 0.6%)
+
+Every figure is again equal to closure_second's. The signoff run was without ``--record``, so runs/signoff.csv
+was not rewritten, and ``make views-check`` was not run.

@@ -21,3 +21,9 @@ views_timed_outputs,99306e1,views,olkhon_rat,,,,,,,,,models of closure_full's fi
 closure_second,84334b3,signoff,olkhon_rat,40.1,0.0,0.0,0,0,6355.9,46123,0.006,closure_full's stages to detailed routing (equal by content hash) then ECO with trunk registers moved and M4 gaps blocked at SRAM pins; SIGNOFF PASS with 28 checks; FF hold +0.014 ps; clock slew 47.7 ps at TT; views-check 0 failed
 release_clean,70aad7b,signoff,olkhon_rat,40.1,0.0,0.0,0,0,6355.9,46123,0.006,make signoff from an empty build folder with FLOW_THREADS=12 in 2 h 1 min; every figure equal to closure_second's; signoff FAIL on lock alone (the ECO level's locked limits were not yet in that checkout)
 eco_balance_trial,0472b1a,detail_place,olkhon_rat_balance,0.0,0.0,15.6,0,,5830.0,42471,0.000,patched RTL (before the restore rule) through the frozen flow to placement in its own folder; worst setup +33.8 ps; admission endpoints ready_state +40.9 ps against +53.0 ps in release 1.1
+eco_balance_b,393e17c,eco_detail_route,olkhon_rat_balance,10.2,,3.9,3693,30902,,,,changed nets alone routed again among the release's wires on whole-design guides at 6 threads; 3693 overflowed gcells north of the sensor; 59873 to 30902 router violations in 3 passes; stopped
+eco_balance_c,1e260c1,eco_detail_route,olkhon_rat_balance,-38.6,,-7.0,2086,3800,,,,new cells spread by incremental global placement; 3143 cells added; about 3800 router violations after pass 7 when the machine was replaced
+release_rebuild,9ac6ce8,signoff,olkhon_rat,40.1,0.0,0.0,0,0,6355.9,46123,0.006,release flow from an empty build folder on a new machine at 12 threads; signoff run (not make signoff) SIGNOFF PASS with 29 checks; own scripts pass; figures equal to closure_second
+eco_balance_d_spread,79bf503,eco_global_route,olkhon_rat_balance,-38.6,,-7.0,609,,,,,new cells spread; nearly every net routed again with clock port macro input-cone and FF hold nets kept; 1168 repair and 389 hold buffers at estimates; stopped at global route (worse than eco_balance_d on all counts)
+eco_balance_d,79bf503,eco_global_route,olkhon_rat_balance,10.2,,3.9,524,,,,,cells at the centre of their pins; nearly every net routed again; 524 gcells at the release's adjustments and 7 single-track at M4 to M7 halved; stage stopped by its no-overflow rule
+eco_balance_e,64ea85f,eco_detail_route,olkhon_rat_balance,10.2,,3.9,7,6826,,,,cells at the centre of their pins; 33082 nets routed again with 15962 kept; M4 to M7 at half the release's hold-back; router 68553 to 6826 violations in 8 passes of 8 to 9 minutes at 12 threads; stopped as not converging

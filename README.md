@@ -27,8 +27,8 @@ Release 1.1 is the hand-off. Release 1.2 is work in progress, and the next secti
 
 ## Release 1.2: quota rebalancing (not signed off)
 
-Release 1.2 adds dynamic quota rebalancing, specified in doc/balance.rst ("Quota rebalancing (release 1.2)"), with
-the interface changes listed in doc/interface.rst. A thread that its quota holds back borrows the headroom that
+Release 1.2 adds dynamic quota rebalancing, specified in "Quota rebalancing (release 1.2)", with the interface
+changes listed in the interface specification, section "Changes in release 1.2". A thread that its quota holds back borrows the headroom that
 the other thread leaves unused, up to the other thread's occupancy, groups in flight and a reserve of 8 tags, and
 gives it back as soon as the other thread needs it. A pair check keeps both threads within QUOTA0 + QUOTA1, so four
 tags always stay outside the quotas. The change is an ECO in the form the specification gives for a late change:
@@ -44,26 +44,32 @@ lock,design,bench,coverage,mutants` at commit dcd5f05:
 |---|---|
 | Bench, twelve runs with the rebalancing on | pass; 4.00 uops per cycle sustained with the lend at 0 and at its largest; flush latency 6 (limit 6) in both |
 | Borrower's rate, thread 0 quota-limited with thread 1 idle | 2.42 uops per cycle with the rebalancing on, 1.25 with it off |
-| Review rows B12 to B20 (doc/design_review.rst) | each has its bench case, and the restore rule's case fails on the RTL without it |
+| Review rows B12 to B20 (design review, "Review of the rebalancing ECO") | each has its bench case, and the restore rule's case fails on the RTL without it |
 | Line and branch coverage | pass (at least 90%) |
 | Mutants | pass; one survivor, a stray log SRAM read that no port shows, caught by the project's SRAM probe in `make bench` |
 | `signoff run --early` on the ECO level's synthesized netlist, four-state check of the patched RTL | pass |
 | Admission timing with the pair check, patched RTL placed in a folder of its own | ready flops +40.9 ps at SS against +53.0 ps in release 1.1 (run eco_balance_trial) |
 
-What does not: the ECO stage copies 2,110 patched gates into the released database, against a few hundred planned,
-because synthesis maps the admission logic afresh around the pair check. Their nets end in the crowded middle of the
-die, and in three runs global routing overflowed (3,693 and 2,086 gcells) or crashed, and detailed routing did
-not converge (runs/eco_balance.rst). There is therefore no routed ECO database, and the ECO level's layout,
-timing, power, DRC, LVS and `[frozen]` checks, its views and its own scripts have not run. Each stands in
-signoff/pending with this cause. The ECO's own targets (at most 1,000 cells added, no release cell moved, at most
-1,500 nets routed again) are missed in every run so far.
+What does not: the ECO stage has not yet produced a routed database. It copies 2,110 patched gates into the
+released database, against a few hundred planned, because synthesis maps the admission logic afresh around the
+pair check, and their nets end in the crowded middle of the die. Routed among the release's kept wires, in three
+runs global routing overflowed (3,693 and 2,086 gcells) or crashed, and detailed routing did not converge. Two
+more runs routed nearly every net again on guides of the whole design, with half the release's hold-back on M4
+to M7. Global routing then left only 7 gcells one track over, but detailed routing still stalled near 7,000
+markers (run record "Rebalancing ECO on the released database"). The ECO level's layout, timing, power, DRC, LVS
+and `[frozen]` checks, its views and its own scripts have therefore not run, and each stands in signoff/pending
+with this cause. The ECO's own targets (at most 1,000 cells added, no release cell moved, at most 1,500 nets
+routed again) are missed in every run.
 
 ## Release 1.1
 
 The block is signed off. `make signoff` at commit 70aad7b from an empty build folder with `FLOW_THREADS=12` (run
 release_clean, 2 hours) gave every figure of the table below, equal to run closure_second's, with the project's
 own scripts passing. Its lock check failed only because the ECO level's locked limits were added after that
-commit; at commit 2a71641, on the same build, signoff gave SIGNOFF PASS with 28 checks passing.
+commit; at commit 2a71641, on the same build, signoff gave SIGNOFF PASS with 28 checks passing. On a new machine,
+run release_rebuild rebuilt the release flow from an empty build folder at commit 9ac6ce8 (with
+12 threads), and `signoff run signoff/olkhon_rat.toml` gave SIGNOFF PASS with 29 checks and the same figures,
+with check-final, scan-sim, metrics and xcheck passing.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
