@@ -48,4 +48,5 @@ scripts one by one rather than through ``make signoff``, since its ECO part had 
     XCHECK PASS: 142 core cycles checked; sensor 5.2 um, pin drop 0.69% and 0.46%, SLVT 0.6%)
 
 Every figure is again equal to closure_second's. The signoff run was without ``--record``, so runs/signoff.csv
-was not rewritten, and ``make views-check`` was not run.
+was not rewritten. ``make views-check-release-1.1`` then read release 1.1's views back at SS and FF and failed
+none of its checks, and each of its four bad views failed as it must (``views_check: 0 failed``).
