@@ -128,3 +128,8 @@ Not checked: no ECO run produced a final database, so signoff's layout, timing, 
 [frozen] check, the scan shift simulation and the four-state check on the ECO netlist were not run at the ECO
 level. The function checks of the level (lock, design, bench, coverage, mutants) and its early check on the
 synthesized netlist pass in CI.
+
+``make eco-balance-case`` ran on run release_rebuild's database at commit 333c42c, and the stage stopped as it
+must on a plan with one cone gate left out (``eco_balance: 1 new open inputs: eco_balance_net_n1``).
+``make eco-balance-selftest`` was not run, since the stage now routes nearly every net again, which takes over
+an hour.
