@@ -20,7 +20,7 @@ A release is marked by its commit and a row in runs/releases.csv.
 | Release | Commit | Function | State |
 |---|---|---|---|
 | 1.0 | 5f6d264 | rename, checkpoints, quotas set over APB | SIGNOFF OPEN with two items pending (run closure_full) |
-| 1.1 | 70aad7b | the same | signed off: SIGNOFF PASS with 28 checks (runs closure_second and release_clean) |
+| 1.1 | 70aad7b | the same | signed off: SIGNOFF PASS with 28 checks (runs closure_second and release_clean), 29 with the lock of both levels (run release_rebuild) |
 | 1.2 | not built | dynamic quota rebalancing added as a functional ECO | not signed off: the ECO stage does not yet reach a routed database |
 
 Release 1.1 is the hand-off. Release 1.2 is work in progress, and the next section says where it stands.
@@ -38,7 +38,8 @@ ECO level has its own sign-off configuration, signoff/olkhon_rat_balance.toml, w
 `[frozen]` table and its own targets.
 
 What passes on the ECO level, from CI and from `signoff run signoff/olkhon_rat_balance.toml --only
-lock,design,bench,coverage,mutants` at commit dcd5f05:
+lock,design,bench,coverage,mutants` at commit dcd5f05, and again in CI at commit 333c42c (17 of 17 passed in 18
+minutes with an empty HOME):
 
 | Check | Result |
 |---|---|
