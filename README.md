@@ -68,9 +68,10 @@ The block is signed off. `make signoff` at commit 70aad7b from an empty build fo
 release_clean, 2 hours) gave every figure of the table below, equal to run closure_second's, with the project's
 own scripts passing. Its lock check failed only because the ECO level's locked limits were added after that
 commit; at commit 2a71641, on the same build, signoff gave SIGNOFF PASS with 28 checks passing. On a new machine,
-run release_rebuild rebuilt the release flow from an empty build folder at commit 9ac6ce8 (with
-12 threads), and `signoff run signoff/olkhon_rat.toml` gave SIGNOFF PASS with 29 checks and the same figures,
-with check-final, scan-sim, metrics and xcheck passing.
+run release_rebuild rebuilt the release flow from an empty build folder at commit 9ac6ce8 with 12 threads, and
+`signoff run signoff/olkhon_rat.toml` gave SIGNOFF PASS with 29 checks and the same figures, with check-final,
+scan-sim, metrics, xcheck and views-check-release-1.1 passing. That run took signoff and the own scripts one by
+one, not as one `make signoff`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
