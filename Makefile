@@ -303,7 +303,7 @@ gds-case: $(B)/detail_place.odb
 # Quota rebalancing as a functional ECO on the released final database
 .PHONY: eco-balance eco-balance-selftest eco-balance-case eco-balance-synth early-balance xcheck-balance \
     xcheck-netlist-balance xcheck-netlist-balance-case check-final-balance scan-sim-balance metrics-balance \
-    final-report-balance
+    final-report-balance frozen-except-balance
 ECO_BALANCE := build/eco_balance
 EB := $(ECO_BALANCE)/flow
 ECO_BALANCE_SOURCES := $(shell git ls-files rtl model tb sim views doc design.json)
@@ -351,18 +351,45 @@ $(EB)/eco_balance_plan.txt: $(EB)/cones.hash
 	    --report $(EB)/reports/eco_balance_cones.txt --work $(EB)/cones --removed "$$(cat $(EB)/removed.txt)"
 	@echo "cones $$(( $$(date +%s) - $$(cat $(EB)/logs/cones.start) ))" >> $(EB)/logs/stage_seconds.txt
 
-# The ECO stage on the release's final database
-eco_balance_inputs := $(OPEN) flow/eco_balance.tcl flow/extract.tcl $(FLOW_SDC) $(B)/final.odb \
-    $(B)/reports/scan_chains.tsv $(B)/reports/eco_second_drc.rpt $(EB)/eco_balance_plan.txt
-$(EB)/final.hash: FORCE $(B)/final.odb $(EB)/eco_balance_plan.txt
+# The ECO stage on the release's final database: cones, sweep, chains and placement
+eco_balance_inputs := $(OPEN) flow/eco_balance.tcl $(FLOW_SDC) $(B)/final.odb \
+    $(B)/reports/scan_chains.tsv $(EB)/eco_balance_plan.txt
+$(EB)/eco_balance_place.hash: FORCE $(B)/final.odb $(EB)/eco_balance_plan.txt
 	@flow/stamp.sh $@ $(eco_balance_inputs)
-$(EB)/final.odb: $(EB)/final.hash
+$(EB)/eco_balance_place.odb: $(EB)/eco_balance_place.hash
 	@mkdir -p $(EB)/logs
 	@date +%s > $(EB)/logs/eco_balance.start
 	FLOW_BUILD=$(EB) ECO_RELEASE_BUILD=$(B) $(OPENROAD) flow/eco_balance.tcl > $(EB)/logs/eco_balance.log 2>&1 \
 	    || (tail -20 $(EB)/logs/eco_balance.log; exit 1)
 	@echo "eco_balance $$(( $$(date +%s) - $$(cat $(EB)/logs/eco_balance.start) ))" >> $(EB)/logs/stage_seconds.txt
-	@sed -n '1,20p' $(EB)/reports/eco_balance.txt
+	@sed -n '1,8p' $(EB)/reports/eco_balance.txt
+
+# Its routing
+$(EB)/detail_route.hash: FORCE $(EB)/eco_balance_place.odb
+	@flow/stamp.sh $@ $(OPEN) flow/eco_balance_route.tcl $(EB)/eco_balance_place.odb
+$(EB)/detail_route.odb: $(EB)/detail_route.hash
+	@date +%s > $(EB)/logs/eco_balance_route.start
+	FLOW_BUILD=$(EB) $(OPENROAD) flow/eco_balance_route.tcl > $(EB)/logs/eco_balance_route.log 2>&1 \
+	    || (tail -20 $(EB)/logs/eco_balance_route.log; exit 1)
+	@echo "eco_balance_route $$(( $$(date +%s) - $$(cat $(EB)/logs/eco_balance_route.start) ))" >> $(EB)/logs/stage_seconds.txt
+	@sed -n '1,5p' $(EB)/reports/eco_balance_route.txt
+
+# The release's two repair rounds on the routed database, then its final
+# stage, each in the ECO's folder
+# $(1) stage, $(2) its input, $(3) script, $(4) settings, $(5) a step ahead
+define eco_balance_stage
+$(EB)/$(1).hash: FORCE $(EB)/$(2).odb
+	@flow/stamp.sh $$@ $$(OPEN) flow/$(3).tcl flow/extract.tcl $$(FLOW_SDC) $(EB)/$(2).odb
+$(EB)/$(1).odb: $(EB)/$(1).hash
+	@date +%s > $(EB)/logs/$(1).start
+	$(5)
+	FLOW_BUILD=$(EB) $(4) $$(OPENROAD) flow/$(3).tcl > $(EB)/logs/$(1).log 2>&1 || (tail -20 $(EB)/logs/$(1).log; exit 1)
+	@echo "$(1) $$$$(( $$$$(date +%s) - $$$$(cat $(EB)/logs/$(1).start) ))" >> $(EB)/logs/stage_seconds.txt
+endef
+$(eval $(call eco_balance_stage,eco,detail_route,eco,ECO_ROUND=1))
+# A first round with nothing to repair writes no marker list for the second.
+$(eval $(call eco_balance_stage,eco_second,eco,eco,ECO_ROUND=2,@grep -q "nothing to repair" $(EB)/reports/eco.txt && : > $(EB)/reports/eco_drc.rpt || true))
+$(eval $(call eco_balance_stage,final,eco_second,final,))
 
 eco-balance: $(EB)/final.gds
 
@@ -417,6 +444,10 @@ metrics-balance: $(EB)/final.odb
 	    if [ -f $(EB)/reports/metrics.txt ]; then cat $(EB)/reports/metrics.txt; else tail -20 $(EB)/logs/metrics.log; fi; \
 	    exit $$status
 
+# Release cells that the ECO removed or moved and its new flops, written into the level's [frozen] exceptions
+frozen-except-balance: $(EB)/final.odb
+	openroad -python -exit scripts/eco_frozen_except.py $(B)/final.odb $(EB)/final.odb signoff/olkhon_rat_balance.toml
+
 # Picture of the ECO's routed layout
 final-report-balance: $(EB)/final.gds
 	FLOW_BUILD=$(EB) $(OPENROAD) flow/final_report.tcl > $(EB)/logs/final_report.log 2>&1 \
@@ -424,7 +455,7 @@ final-report-balance: $(EB)/final.gds
 
 $(eval $(call view_rules,$(EB),))
 
-# The same stage with the release's own netlist as the patched one, whole
+# The ECO's placement stage with the release's own netlist as the patched one, whole
 # cones of a few release registers copied in as changed ones and two copied
 # as new flops: the result must pass the stage's own checks.
 ECO_SELFTEST := build/eco_balance_selftest/flow

@@ -411,3 +411,93 @@ of the ECO level.
      - medium
      - The plan's ECO stage section, the README and the run record say how the stage routes now.
      - a read of the plan against the stage script
+
+Review of the split ECO stage
+-----------------------------
+
+The sixth ECO run changed the stage again. Placement and routing became two make stages, repair runs a second
+time after legalization, every signal net but the clock network is routed again, and the release's own two ECO
+rounds, final stage and GDS stage then run unchanged in the ECO's build folder. A reader with no part in the
+change worked cases through the scripts and the Makefile before the run. Nothing was run for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B33
+     - Global routing was back at the release's adjustments with a rule that stops on any overflow, where run
+       eco_balance_d had overflowed 524 gcells.
+     - high
+     - M4 to M7 route at half the release's hold-back, as in run eco_balance_e. A probe showed 0 overflowed
+       gcells that way, against 395 at the release's adjustments.
+     - the route stage's overflow line (run eco_balance_f)
+   * - B34
+     - The input cone of ``bru_flush_snap_id[1]`` (+0.014 ps of FF hold at sign-off in release 1.1) is routed
+       again, and only the second round's input-hold buffers protect it, by our own extraction.
+     - high
+     - None in the stage: keeping every input cone would keep 6,816 nets. Signoff's ``slack`` at FF judges it.
+     - signoff ``slack`` at the ECO level
+   * - B35
+     - No make step bounds the router's markers, so a route left at thousands of markers would go through two
+       rounds of twenty passes and on to the views.
+     - medium
+     - The route stage stops above 1,000 markers and saves its database under another name.
+     - the route stage's marker line
+   * - B36
+     - The release's rounds repair the whole database with nothing held, so release cells anywhere may be
+       resized or moved, and the stage's report cannot list them for ``[frozen]``.
+     - medium
+     - scripts/eco_frozen_except.py compares the two final databases and writes the exceptions by name. The
+       cells_moved goal stays and is missed.
+     - signoff ``frozen`` and ``goals`` at the ECO level
+   * - B37
+     - Both repairs used a setup margin of 10 ps, where placement estimates read the worst extracted paths
+       17 ps optimistic, and no timing figure of the placed database was written.
+     - medium
+     - Both repairs use the placement margin of 30 ps, and the stage's report gives setup and hold after the
+       last legalization.
+     - the placement stage's report (+30.2 ps at SS, +5.2 ps at FF in run eco_balance_f)
+   * - B38
+     - The plan, README, design review and pending list still describe the kept input-cone and hold nets.
+     - medium
+     - The plan's ECO stage section, the README, the run record and the pending list describe the split stage.
+     - a read of the plan against the scripts
+   * - B39
+     - The port net of ``dsp_uop_valid[0]`` (266 ps at SS against 320 ps) is routed again, and the first round
+       repairs slew only above the limit.
+     - low
+     - None in the stage. Signoff's ``electrical`` and the ECO's own views judge it.
+     - signoff ``electrical`` at the ECO level
+   * - B40
+     - A first round with nothing to repair writes no marker list, so the second round would read a missing or
+       stale one.
+     - low
+     - The route stage deletes the rounds' old marker lists, and the second round's rule writes an empty one
+       when the first had nothing to repair.
+     - a read of the Makefile and the route stage
+   * - B41
+     - The route stage and the release's rounds read the same pass-count variable.
+     - low
+     - The route stage has its own, ``ECO_BALANCE_ROUTE_PASSES``.
+     - a read of the route stage
+   * - B42
+     - The route stage's DRT-1231 retry counted a pin as progress even when its net had no wires left.
+     - low
+     - Only destroyed wires count as progress.
+     - a read of the route stage
+   * - B43
+     - The self-test's comment, an unused marker reader and the spread option's comment still described the
+       single stage.
+     - low
+     - The self-test is described as covering placement only, and the reader and the spread option are gone.
+     - a read of the Makefile and the placement stage
+
+Rows B21 to B32 with the split stage: B21 is reopened as B34, and B24 was reopened and fixed again as B33. B23
+is fixed by the release's rounds after routing. B26 is handled by the first round's blockage of SRAM pin gaps.
+B27, B28 and B29 are moot, since no marker is compared with the release's and no net but the clock network
+keeps its wires. B22 and B30 are left to signoff, and B31 to B36. B25 holds. B32 repeats as B38.

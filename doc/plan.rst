@@ -729,11 +729,13 @@ proof in turn. It copies the fan-in cones of those registers from the patched ne
 pins, registers and any release net proven to compute the same function. The stage then points the changed
 registers at their new cones, gives each new flop the clock leaf of its nearest register on the same clock or
 clock gate, sweeps the gates left without loads, and splices each new flop into the nearest chain of its clock.
-New cells are placed at the centre of their pins with every release cell locked, and repair touches only new
-cells and the release cells on changed nets. The stage then routes the design again on guides of the whole
-design, keeping the wires of the clock network, of the ports' and macros' nets, of every net from an input port
-to its first register and of every net on an FF hold path within 20 ps. M4 to M7 route at half the release's
-hold-back, and M2 and M3 keep theirs for pin access. Fill, the final database and the GDS follow.
+New cells start at the centre of their pins and are spread by global placement with every release cell locked.
+Repair then touches only new cells and the release cells on changed nets, once before legalization and once
+after it, at the placement margin. A second make stage routes the design again on guides of the whole design,
+keeping only the clock network's wires. M4 to M7 route at half the release's hold-back, and M2 and M3 keep theirs
+for pin access. The release's own two ECO rounds then repair setup, slew and hold on the extracted database and
+route what they change, and the release's final and GDS stages add fill, the M9 supply pins and the GDS, all
+unchanged and in the ECO's build folder.
 
 The ECO's own targets follow from the patch. The patched synthesis is 669 cells and 95 flops above the
 release's, and a fifth more for repair buffers gives at most 1,000 cells added. A new cell joins about one and a

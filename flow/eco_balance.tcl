@@ -1,4 +1,4 @@
-# Functional ECO on the released final database: patched cones in, dead gates out, new cells placed and routed
+# Functional ECO on the released final database: patched cones in, dead gates out, new cells placed
 set step_times {}
 set step_start [clock seconds]
 set flow_corners {SS FF}
@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] open.tcl]
 set release [file normalize $::env(ECO_RELEASE_BUILD)]
 set plan_file $build/eco_balance_plan.txt
 set prefix eco_balance
-set output final
 read_db $release/final.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] flow_constraints.tcl]
@@ -21,65 +20,6 @@ proc step_done {name} {
     lappend step_times $name [expr {$now - $step_start}]
     puts "eco_balance: $name [expr {$now - $step_start}] s"
     set step_start $now
-}
-
-# Extraction drops the router's patches from the database in memory, so it
-# runs in a session of its own.
-proc extract {database spef log} {
-    global root threads
-    exec env EXTRACT_DATABASE=$database EXTRACT_SPEF=$spef \
-        openroad -exit -no_init -threads $threads $root/flow/extract.tcl > $log 2>@1
-    foreach corner {ss ff} {
-        read_spef -corner $corner $spef
-    }
-}
-
-proc timing_figures {} {
-    return [dict create \
-        setup_ss [sta::worst_slack -max -corner ss] \
-        setup_ff [sta::worst_slack -max -corner ff] \
-        hold_ss [sta::worst_slack -min -corner ss] \
-        hold_ff [sta::worst_slack -min -corner ff] \
-        slew_violators [sta::max_slew_violation_count] \
-        slew_slack [sta::max_slew_check_slack]]
-}
-
-# Router markers as the report lists them, in um
-proc read_markers {report} {
-    set markers {}
-    set channel [open $report]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^violation type: (.*)$} $line -> type]} {
-            set nets {}
-            continue
-        }
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source [split [string trim $sources] " "] {
-                if {[regexp {^net:(.+)$} $source -> name]} {
-                    lappend nets $name
-                }
-            }
-        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
-                $line -> x1 y1 x2 y2 layer]} {
-            lappend markers [list $type $layer $x1 $y1 $x2 $y2 $nets]
-        } elseif {[string trim $line] ne ""} {
-            error "eco_balance: line not understood in $report: $line"
-        }
-    }
-    close $channel
-    return $markers
-}
-
-proc near {marker others distance} {
-    lassign $marker type layer x1 y1 x2 y2
-    foreach other $others {
-        lassign $other - - u1 v1 u2 v2
-        if {$x1 <= $u2 + $distance && $u1 <= $x2 + $distance
-                && $y1 <= $v2 + $distance && $v1 <= $y2 + $distance} {
-            return 1
-        }
-    }
-    return 0
 }
 
 proc net_driver {net} {
@@ -139,50 +79,6 @@ proc connectivity_faults {} {
 
 step_done read
 
-# Timing of the release, extracted
-file mkdir $build/eco_balance
-extract $release/final.odb $build/eco_balance/release.spef $build/eco_balance/extract_before.log
-set before_figures [timing_figures]
-step_done extract_before
-
-# Nets that keep their wires when the rest is routed again: every net from
-# an input port to its first register, and every net on an FF hold path
-# within 20 ps. Sign-off reads east-input hold up to 10 ps below our
-# extraction, and the tightest input path holds by a fraction of a picosecond.
-set hold_keep_margin 20
-set hold_kept {}
-foreach path_end [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 5 \
-        -slack_max $hold_keep_margin] {
-    foreach pin [[$path_end path] pins] {
-        set net [$pin net]
-        if {$net ne "NULL"} {
-            dict set hold_kept [[sta::sta_to_db_net $net] getName] 1
-        }
-    }
-}
-set input_nets {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
-        lappend input_nets [$bterm getNet]
-    }
-}
-while {[llength $input_nets] > 0} {
-    set net [lindex $input_nets end]
-    set input_nets [lrange $input_nets 0 end-1]
-    if {[dict exists $hold_kept [$net getName]]} continue
-    dict set hold_kept [$net getName] 1
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$iterm isInputSignal] || [is_register [$master getName]] || [$master isBlock]} continue
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend input_nets [$output getNet]
-            }
-        }
-    }
-}
-puts "eco_balance: [dict size $hold_kept] nets on FF hold paths within $hold_keep_margin ps or behind input ports"
-
 # The release as it stands
 set before {}
 foreach inst [$block getInsts] {
@@ -191,7 +87,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
 }
 set faults_before [connectivity_faults]
-set old_markers [read_markers $release/reports/eco_second_drc.rpt]
 
 # Combinational cells whose outputs drive nothing in the release stay as they are
 proc dead_cells {} {
@@ -513,33 +408,31 @@ for {set round 0} {$round < 3} {incr round} {
     }
 }
 
-# Spread of the new cells, off by default
-# Global placement with every release cell locked can move the new cells
-# alone, to the release's density. It lengthened the admission paths (setup
-# -38.6 ps at SS after 1,168 repair buffers in run eco_balance_d_spread), and
-# with the design routed again below, the cells at the centre of their pins
-# overflowed fewer gcells (524 against 609 at the release's adjustments, run
-# eco_balance_d). ECO_SPREAD=1 spreads them.
-set spread [expr {[info exists ::env(ECO_SPREAD)] ? $::env(ECO_SPREAD) : 0}]
-if {$spread} {
-    set spread_locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $placed_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend spread_locked $inst
-    }
 
-    # Incremental placement works only on cells that are not placed yet.
-    foreach inst $new_insts {
-        $inst setPlacementStatus NONE
-    }
-    global_placement -incremental -skip_io -routability_driven -density 0.60 -pad_left 1 -pad_right 1
-    foreach inst $spread_locked {
-        $inst setPlacementStatus PLACED
-    }
-    foreach inst $new_insts {
-        $inst setPlacementStatus PLACED
-    }
+# Spread of the new cells
+# Packed at the centre of their pins, the new cells filled every free site
+# around x = 80 to 120 um, y = 60 to 90 um, up to 82% against the release's
+# 45 to 55%. Routed that way, the router still had 11,844 markers there after
+# four passes (run eco_balance_f), mostly M2 end-of-line and shorts. Global
+# placement with every release cell locked spreads them to 50 to 57%. A
+# target density of 0.70 or 0.80 gave the same placement.
+set spread_locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $placed_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend spread_locked $inst
+}
+
+# Incremental placement works only on cells that are not placed yet.
+foreach inst $new_insts {
+    $inst setPlacementStatus NONE
+}
+global_placement -incremental -skip_io -routability_driven -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+foreach inst $spread_locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $new_insts {
+    $inst setPlacementStatus PLACED
 }
 step_done spread
 
@@ -819,37 +712,39 @@ step_done sweep
 # The constraints are read again, since their register lists were made
 # before the new flops existed.
 source [file join [file dirname [info script]] flow_constraints.tcl]
-estimate_parasitics -placement
-set held {}
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} continue
-    set boundary 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
-            set boundary 1
-            break
+proc repair_new_logic {} {
+    global block before touched slew_margin cap_margin setup_margin_place
+    estimate_parasitics -placement
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} continue
+        set boundary 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
+                set boundary 1
+                break
+            }
+        }
+        if {!$boundary} {
+            lappend held $inst
         }
     }
-    if {!$boundary} {
-        lappend held $inst
+    foreach net [$block getNets] {
+        if {[signal_net $net] && ![dict exists $touched [$net getName]]} {
+            lappend held $net
+        }
+    }
+    foreach object $held {
+        $object setDoNotTouch 1
+    }
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin_place -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_timing -hold -hold_margin 10
+    foreach object $held {
+        $object setDoNotTouch 0
     }
 }
-foreach net [$block getNets] {
-    if {[signal_net $net] && ![dict exists $touched [$net getName]]} {
-        lappend held $net
-    }
-}
-foreach object $held {
-    $object setDoNotTouch 1
-}
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 10
-foreach object $held {
-    $object setDoNotTouch 0
-}
-step_done repair
 
 # Placement of the new and resized cells alone. A threshold swap keeps the
 # cell's footprint and stays in place.
@@ -857,21 +752,58 @@ proc footprint {master_name} {
     regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
     return $base
 }
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc place_new_cells {} {
+    global block before
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Nets of new, resized and moved cells
+proc touch_changed_cells {} {
+    global block before
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master location orient
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
+                    && $orient eq [$inst getOrient]} continue
+        }
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+
+repair_new_logic
+step_done repair
+place_new_cells
 step_done placement
+
+# Repair after legalization
+# Legalization moves the new cells off the centres of their pins. Setup at SS
+# fell from +10.1 to -94.1 ps with placement estimates on run eco_balance_e's
+# placed database, and a second repair there took it back to +9.0 ps with 14
+# more cells.
+touch_changed_cells
+repair_new_logic
+place_new_cells
+estimate_parasitics -placement
+set setup_placed [sta::worst_slack -max -corner ss]
+set hold_placed [sta::worst_slack -min -corner ff]
+puts "eco_balance: setup [format %.1f $setup_placed] ps at SS, hold [format %.1f $hold_placed] ps at FF after placement"
+step_done repair_placed
 
 # Changes against the release, and the nets to route again
 set added {}
@@ -955,222 +887,23 @@ foreach kind {open drivers} {
     }
 }
 if {[llength $failures] > 0} {
-    write_db $build/eco_balance/failed.odb
+    write_db $build/eco_balance_failed.odb
     error "eco_balance: [join $failures {; }]"
 }
-write_db $build/eco_balance/placed.odb
+step_done checks
 
-# Nets that keep their wires
-# With the other wires kept, the new nets' guides ran through routing that
-# the release's wires already filled, and detailed routing started at 44,000
-# to 60,000 markers and did not converge in three runs. The signal nets are
-# therefore routed again as the release's own stage routed them, on guides of
-# the whole design, except the clock tree, the ports' and macros' nets, and
-# nets kept above.
-proc clock_nets {} {
-    global block
-    set nets {}
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || ![regexp -nocase {^clk$|clock} [[$iterm getMTerm] getName]]} continue
-            set net [$iterm getNet]
-            for {set depth 0} {$depth < 64 && $net ne "NULL" && ![dict exists $nets [$net getName]]} {incr depth} {
-                dict set nets [$net getName] 1
-                set driver [net_driver $net]
-                if {$driver eq "NULL"} break
-                set master [[[$driver getInst] getMaster] getName]
-                if {[string match ICG* $master]} {
-                    set net [[[$driver getInst] findITerm CLK] getNet]
-                } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
-                    set net [[[$driver getInst] findITerm A] getNet]
-                } else {
-                    break
-                }
-            }
-        }
-    }
-    return $nets
-}
-set kept_clock [clock_nets]
-set kept 0
-set ripped 0
-foreach net [$block getNets] {
-    if {![signal_net $net] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
-    set keep [expr {[dict exists $kept_clock [$net getName]] || [dict exists $hold_kept [$net getName]]
-        || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0}]
-    if {!$keep} {
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                set keep 1
-                break
-            }
-        }
-    }
-    if {$keep} {
-        incr kept
-        continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    dict set touched [$net getName] $net
-    incr ripped
-}
-puts "eco_balance: $kept nets keep their wires, $ripped more routed again"
-
-# Global routing of the whole design
-# The release's adjustments hold back M2 and M3 for pin access, and the
-# layers above for the router. With those, the new cells overflowed 524
-# gcells (run eco_balance_d), so M4 and above give back half their hold-back.
-# That left seven gcells over by one track each at the east edge of the
-# sensor, which detailed routing absorbs, so a few such gcells may stand.
-set eco_adjustments {}
-foreach {layer adjustment} $routing_adjustments {
-    if {$layer in {M2 M3}} {
-        lappend eco_adjustments $layer $adjustment
-    } else {
-        lappend eco_adjustments $layer [expr {$adjustment / 2.0}]
-    }
-}
-foreach {layer adjustment} $eco_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set congestion_report $reports/eco_balance_congestion.rpt
-file delete -force $congestion_report
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion_report
-set overflow 0
-set overflow_tracks 0
-if {[file exists $congestion_report]} {
-    set channel [open $congestion_report]
-    foreach {- tracks} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
-        incr overflow
-        set overflow_tracks [expr {max($overflow_tracks, $tracks)}]
-    }
-    close $channel
-}
-puts "eco_balance: $overflow overflowed gcells after global routing at $eco_adjustments,\
-    at most $overflow_tracks tracks over"
-if {$overflow > 20 || $overflow_tracks > 1} {
-    write_db $build/eco_balance/global_route_overflow.odb
-    error "eco_balance: $overflow overflowed gcells after global routing, see $congestion_report"
-}
-global_connect
-write_db $build/eco_balance/global_route.odb
-step_done global_route
-
-# Routing, with the release ECO's retry after DRT-1231 on pins of nets that
-# kept their wires
-set route_passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 20}]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set log $build/logs/eco_balance.log
-set unreachable {}
-set attempt 1
-while {[catch {
-    detailed_route \
-        -output_drc $reports/eco_balance_drc.rpt \
-        -droute_end_iter $route_passes \
-        -verbose 1
-} message]} {
-    if {![string match *DRT-1231* $message] || ![file exists $log] || $attempt >= 5} {
-        error $message
-    }
-    set channel [open $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    set count [dict size $touched]
-    foreach {- pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            set iterm [$block findITerm [string map {\\ {}} $pin]]
-        }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "eco_balance: no net for pin $pin without access point"
-        }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        dict set touched [$net getName] $net
-        dict set unreachable [$net getName] $pin
-    }
-    if {[dict size $touched] == $count} {
-        error "eco_balance: DRT-1231 again on nets already without wires"
-    }
-    puts "eco_balance: attempt $attempt stopped at pins without access, [dict size $unreachable] nets routed again"
-    incr attempt
-}
-step_done detailed_route
-
-set markers [read_markers $reports/eco_balance_drc.rpt]
-set new_markers {}
-foreach marker $markers {
-    if {![near $marker $old_markers 1.0]} {
-        lappend new_markers $marker
-    }
-}
-
-# Fill and supplies as the final stage leaves them
-set fill_cells {}
-foreach vt $vt_flavours {
-    foreach size {10 6 4 2 1} {
-        lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
-    }
-    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-write_db $build/eco_balance/routed.odb
-step_done fill
-
-# Timing of the result, extracted
-extract $build/eco_balance/routed.odb $build/eco_balance/$output.spef $build/eco_balance/extract_after.log
-set after_figures [timing_figures]
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_balance_electrical.txt
-report_checks -path_delay max -corner ss -group_path_count 5 -digits 1 > $reports/eco_balance_setup.txt
-report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/eco_balance_hold.txt
-step_done extract_after
 
 # Report
-# Every net but a few was routed again, so no marker counts as the release's.
-if {[llength $markers] > 0} {
-    lappend failures "[llength $markers] router markers, [llength $new_markers] of them away from the release's"
-}
-foreach {key label} {setup_ss "setup slack at SS" hold_ff "hold slack at FF" hold_ss "hold slack at SS"} {
-    if {[dict get $after_figures $key] < 0} {
-        lappend failures "$label [format %.1f [dict get $after_figures $key]] ps"
-    }
-}
-if {[dict get $after_figures slew_violators] > [dict get $before_figures slew_violators]} {
-    lappend failures "slew violators rose from [dict get $before_figures slew_violators]\
-        to [dict get $after_figures slew_violators]"
-}
-
 set report [open $reports/eco_balance.txt w]
-puts $report [format "%-28s %12s %12s" figure release eco]
-foreach {key label format} {
-    setup_ss "setup slack SS (ps)" %.1f
-    setup_ff "setup slack FF (ps)" %.1f
-    hold_ss "hold slack SS (ps)" %.1f
-    hold_ff "hold slack FF (ps)" %.1f
-    slew_slack "worst slew slack (ps)" %.1f
-    slew_violators "slew violators" %d
-} {
-    puts $report [format "%-28s %12s %12s" $label \
-        [format $format [dict get $before_figures $key]] [format $format [dict get $after_figures $key]]]
-}
-puts $report [format "%-28s %12d %12d" "router markers" [llength $old_markers] [llength $markers]]
-puts $report ""
 puts $report "cells_added [llength $added]"
 puts $report "cells_removed $removed"
 puts $report "cells_resized [llength $resized]"
 puts $report "cells_moved [llength $moved]"
-puts $report "nets_rerouted [dict size $touched]"
-puts $report "nets routed again beyond the changed ones $ripped, wires kept $kept"
-puts $report "global-route adjustments $eco_adjustments"
+puts $report "nets_changed [dict size $touched]"
+puts $report "setup at SS [format %.1f $setup_placed] ps, hold at FF [format %.1f $hold_placed] ps, placement estimates"
 puts $report "cone cells [llength $plan_cells], repair cells [expr {[llength $added] - [llength $plan_cells] - [llength $plan_flops] - [llength $plan_icgs]}]"
 puts $report "gates swept [llength $swept], registers removed [llength $plan_removed]"
 puts $report "new flops [llength $plan_flops], new clock gates [llength $plan_icgs], changed endpoints [llength $plan_changed]"
-puts $report "router attempts $attempt, passes at most $route_passes each, [dict size $unreachable] nets for pins without access"
-puts $report "markers new [llength $new_markers], at old hot spots [expr {[llength $markers] - [llength $new_markers]}]"
 puts $report ""
 foreach item $chain_report {
     lassign $item name chain position after
@@ -1182,22 +915,16 @@ foreach name $swept {
 foreach name $plan_removed {
     puts $report "removed $name"
 }
+foreach name $resized {
+    puts $report "resized $name"
+}
+foreach name $moved {
+    puts $report "moved $name"
+}
 puts $report ""
 foreach {name seconds} $step_times {
     puts $report [format "%-28s %8d s" $name $seconds]
 }
-puts $report ""
-if {[llength $failures] == 0} {
-    puts $report "eco_balance: pass"
-} else {
-    puts $report "eco_balance: fail: [join $failures {; }]"
-}
 close $report
 
-if {[llength $failures] > 0} {
-    error "eco_balance: [join $failures {; }]"
-}
-
-file rename -force $build/eco_balance/routed.odb $build/$output.odb
-write_def $build/$output.def
-write_verilog $build/$output.v
+write_db $build/eco_balance_place.odb

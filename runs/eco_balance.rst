@@ -107,6 +107,43 @@ Global-route overflow                  0 gcells            3,693 gcells         
 Router markers                         0                   30,902 after pass 3  3,800 after pass 7   6,826 after pass 8
 =====================================  ==================  ===================  ===================  ===================
 
+Everything but the clock network routed again
+---------------------------------------------
+
+This session took the plan's first next step: the wires of the kept input cones and hold paths go too, and hold
+is repaired after routing by the release's own ECO rounds. Before changing the stage we probed run
+eco_balance_e's placed database in a scratch folder (run eco_balance_probes, 4 threads a probe):
+
+- Global routing of every signal net at the release's adjustments overflowed 331 gcells (395 with the clock
+  network's wires kept), in a column at x = 100 to 110 um over and north of the thread 1 log SRAMs. Only 103 of
+  the 331 held a new net. The release's own final database, routed globally the same way, overflowed none.
+- Detailed routing of the 331-gcell case (8 threads) went 62,079, 34,933, 35,724 and 18,166 in four passes,
+  against the release's 38,252, 15,605, 15,928 and 1,567. We stopped it.
+- Padding the new cells by 2 sites a side moved them 2.2 um on average and overflowed more (419 gcells), and 4
+  sites moved them 5.9 um. Neither helped.
+- The placed database read -94.1 ps of setup at SS with placement estimates (``rob_quota_stall[0]``, 22 stages
+  from ``flush_tid``), where the stage had reported +10.2 ps. That figure was taken before legalization, which
+  moved the new cells off the centres of their pins. A second repair after legalization gave +10.1 ps, and +9.0 ps
+  once legalized again, with 14 more cells.
+- With M4 to M7 at half the release's hold-back and the clock network kept, global routing overflowed no gcell.
+
+The stage became two make stages (placement, then routing), with the second repair after legalization and both
+repairs at the placement margin of 30 ps. The routing stage keeps only the clock network's wires, routes at the
+halved adjustments, and hands its database to the release's two ECO rounds and final stage, which run unchanged
+in the ECO's build folder. A reader with no part in it reviewed the change first (design review, section
+"Review of the split ECO stage").
+
+Run eco_balance_f (12 threads) placed 2,389 new cells with setup at +30.2 ps and hold at +5.2 ps by placement
+estimates, routed 3,734 changed nets and 43,630 more with 1,799 clock nets kept, and global routing overflowed no
+gcell in 268 s. Detailed routing then went as follows::
+
+    Number of violations = 60598, 23024, 17571, 11844
+
+Its marker lists after the second and third passes put most markers in the new cells' region: 2,456 in the
+10 um square at (100, 70) um, 1,661 at (110, 70), 1,578 at (90, 70) and 1,377 at (110, 80), mostly M2
+end-of-line keep-outs (8,781 of 17,571) and shorts (3,358). There the new cells had filled every free site,
+up to 82% of the square's area against the release's 45 to 55%. We stopped the run after the fourth pass.
+
 Cause and next step
 -------------------
 

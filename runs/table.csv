@@ -27,3 +27,5 @@ release_rebuild,9ac6ce8,signoff,olkhon_rat,40.1,0.0,0.0,0,0,6355.9,46123,0.006,r
 eco_balance_d_spread,79bf503,eco_global_route,olkhon_rat_balance,-38.6,,-7.0,609,,,,,new cells spread; nearly every net routed again with clock port macro input-cone and FF hold nets kept; 1168 repair and 389 hold buffers at estimates; stopped at global route (worse than eco_balance_d on all counts)
 eco_balance_d,79bf503,eco_global_route,olkhon_rat_balance,10.2,,3.9,524,,,,,cells at the centre of their pins; nearly every net routed again; 524 gcells at the release's adjustments and 7 single-track at M4 to M7 halved; stage stopped by its no-overflow rule
 eco_balance_e,64ea85f,eco_detail_route,olkhon_rat_balance,10.2,,3.9,7,6826,,,,cells at the centre of their pins; 33082 nets routed again with 15962 kept; M4 to M7 at half the release's hold-back; router 68553 to 6826 violations in 8 passes of 8 to 9 minutes at 12 threads; stopped as not converging
+eco_balance_probes,ad0631a,eco_global_route,olkhon_rat_balance,-94.1,,5.2,331,18166,,,,scratch probes on run eco_balance_e's placed database: every signal net routed again at the release's adjustments 331 gcells (release's own database 0); router 62079 to 18166 in 4 passes; second repair after legalization -94.1 to +9.0 ps with 14 cells; M4 to M7 halved 0 gcells
+eco_balance_f,ad0631a,eco_detail_route,olkhon_rat_balance,30.2,,5.2,0,11844,,,,split stage with a second repair after legalization; 2389 cells added; every signal net but the clock network routed again (47364) at M4 to M7 halved; router 60598 to 11844 in 4 passes at 12 threads with the markers in the new cells' region; stopped

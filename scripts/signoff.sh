@@ -33,6 +33,8 @@ record xcheck $?
 make eco-balance views final-report-balance > "$log/eco_flow.log" 2>&1
 record eco_flow $?
 
+make frozen-except-balance > "$log/frozen_except_balance.log" 2>&1
+record frozen_except_balance $?
 signoff run signoff/olkhon_rat_balance.toml -j 8 --record > "$log/signoff_balance.log" 2>&1
 record signoff_balance $?
 tail -n 3 "$log/signoff_balance.log"
