@@ -369,6 +369,7 @@ $(EB)/detail_route.hash: FORCE $(EB)/eco_balance_place.odb
 	@flow/stamp.sh $@ $(OPEN) flow/eco_balance_route.tcl $(EB)/eco_balance_place.odb
 $(EB)/detail_route.odb: $(EB)/detail_route.hash
 	@date +%s > $(EB)/logs/eco_balance_route.start
+	@rm -f $(EB)/reports/route_drc.rpt-*.rpt
 	FLOW_BUILD=$(EB) $(OPENROAD) flow/eco_balance_route.tcl > $(EB)/logs/eco_balance_route.log 2>&1 \
 	    || (tail -20 $(EB)/logs/eco_balance_route.log; exit 1)
 	@echo "eco_balance_route $$(( $$(date +%s) - $$(cat $(EB)/logs/eco_balance_route.start) ))" >> $(EB)/logs/stage_seconds.txt
