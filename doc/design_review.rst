@@ -433,9 +433,10 @@ change worked cases through the scripts and the Makefile before the run. Nothing
      - Global routing was back at the release's adjustments with a rule that stops on any overflow, where run
        eco_balance_d had overflowed 524 gcells.
      - high
-     - M4 to M7 route at half the release's hold-back, as in run eco_balance_e. A probe showed 0 overflowed
-       gcells that way, against 395 at the release's adjustments.
-     - the route stage's overflow line (run eco_balance_f)
+     - M4 to M7 route at half the release's hold-back, as in run eco_balance_e, and up to 20 gcells one track
+       over go on to detailed routing. A probe showed 0 overflowed gcells that way, against 395 at the release's
+       adjustments.
+     - the route stage's overflow line: 0 gcells in run eco_balance_f, 3 one track over in run eco_balance_g
    * - B34
      - The input cone of ``bru_flush_snap_id[1]`` (+0.014 ps of FF hold at sign-off in release 1.1) is routed
        again, and only the second round's input-hold buffers protect it, by our own extraction.
@@ -447,7 +448,8 @@ change worked cases through the scripts and the Makefile before the run. Nothing
        rounds of twenty passes and on to the views.
      - medium
      - The route stage stops above 1,000 markers and saves its database under another name.
-     - the route stage's marker line
+     - the route stage's marker line: 153 markers after 14 passes in run eco_balance_g; the limit was not seen
+       to stop a run
    * - B36
      - The release's rounds repair the whole database with nothing held, so release cells anywhere may be
        resized or moved, and the stage's report cannot list them for ``[frozen]``.
@@ -461,7 +463,8 @@ change worked cases through the scripts and the Makefile before the run. Nothing
      - medium
      - Both repairs use the placement margin of 30 ps, and the stage's report gives setup and hold after the
        last legalization.
-     - the placement stage's report (+30.2 ps at SS, +5.2 ps at FF in run eco_balance_f)
+     - the placement stage's report: +30.2 ps at SS and +5.2 ps at FF in run eco_balance_f, -20.0 ps and
+       -6.9 ps with the new cells spread in run eco_balance_g
    * - B38
      - The plan, README, design review and pending list still describe the kept input-cone and hold nets.
      - medium
@@ -501,3 +504,7 @@ Rows B21 to B32 with the split stage: B21 is reopened as B34, and B24 was reopen
 is fixed by the release's rounds after routing. B26 is handled by the first round's blockage of SRAM pin gaps.
 B27, B28 and B29 are moot, since no marker is compared with the release's and no net but the clock network
 keeps its wires. B22 and B30 are left to signoff, and B31 to B36. B25 holds. B32 repeats as B38.
+
+After this review we put the spreading of the new cells back into the placement stage (run eco_balance_g), once
+run eco_balance_f had shown the router stalling where the packed new cells were. That change had no review of
+its own before the session ended.

@@ -742,10 +742,11 @@ release's, and a fifth more for repair buffers gives at most 1,000 cells added. 
 half nets that were not there before or changed their pins, so at most 1,500 nets are routed again. Only new and
 resized cells move, so no release cell moves. These stand as goals in the ECO level's configuration.
 
-The stage does not reach them, and it has not yet produced a routed database. Synthesis maps the admission
-logic of the ready flops afresh around the pair check, so their cones share few nets with the release, and the
-cone step copies 2,110 gates. Feeding the compare from the release's own register names cut that only to 1,921
-in a trial. Routed among the release's kept wires, the new nets never converged, so the stage now routes nearly
-every net again, which misses the target on nets by design (about 33,000). Even so, detailed routing fell behind
-the release's own from its third pass, and five runs have now ended without a routed database. The run record
-"Rebalancing ECO on the released database" gives each run and what we would try next.
+The stage does not reach them. Synthesis maps the admission logic of the ready flops afresh around the pair
+check, so their cones share few nets with the release, and the cone step copies 2,110 gates. Feeding the compare
+from the release's own register names cut that only to 1,921 in a trial. Routed among the release's kept wires,
+the new nets never converged, so the stage now routes every signal net but the clock network again, which misses
+the target on nets by design (48,213). With the new cells spread, the design routed to 153 markers (run
+eco_balance_g), but the release's map read paths then read up to 294 ps short of setup, and the release's ECO
+rounds had not finished on it when the session ended. The run record "Rebalancing ECO on the released database"
+gives each run and what we would try next.

@@ -159,29 +159,61 @@ kept. Global routing took 850 s and left 3 gcells one track over at x = 104 um, 
 run e had left its 7. The stage's first rule stopped on them, so we let up to 20 single-track gcells through, as
 run e did, and ran it again.
 
+With the cells spread, detailed routing kept pace with the release's own for three passes and then converged
+more slowly, but steadily::
+
+    eco_balance_route: 4627 changed nets, 1795 clock nets keep their wires, 43586 more nets routed again
+    eco_balance_route: 3 overflowed gcells after global routing at M2 0.4 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+    Number of violations = 56092, 15805, 11754, 4789, 3096, 1823, 1481, 1070, 815, 668, 448, 320, 246, 192, 153
+    eco_balance_route: detailed_route 5613 s
+
+After the second pass the markers were spread over the map tables' region, x = 60 to 100 um and y = 70 to
+90 um, and only 636 of 15,805 named a new net. The 153 left at the end lie in four 10 um squares at
+(80 to 100, 70 to 90) um, 81 of them on M2, and 8 name a new net. The stage's limit is 1,000, so the database
+went on to the release's ECO rounds.
+
+The routed database's timing, extracted in the first round's own session (we read its SPEF with the database in
+a scratch session), is far from the release's: setup at SS -293.8 ps and hold at FF -82.9 ps. The worst path is
+release logic, the map read from ``read_tid`` into ``u_rename.r2_table_tag[16]``, where the release gate
+``_59659_`` (NAND2x1) now drives 40.4 fF with a 656 ps edge. Its cell did not move, so the router must have
+taken its net a long way round through the crowded map tables' region. Nets of the spread new cells are long
+too: ``eco_balance_188`` drives 32.9 fF with a 527 ps edge on the APB read path. The first round then reported::
+
+    eco: 242 cells added, 0 removed, 25 resized or moved, 112 threshold swaps
+    eco: 485 nets to route again
+    repair_timing -setup: final WNS -110.574 ps, 34 endpoints, at effective[8] of the lend unit
+    repair_timing -hold: 198 hold buffers, final worst +3.263 ps
+    router: 11267, 3695, ... violations in its first passes
+
+The first round was still routing when the session ended, so we have neither its extracted result nor the second
+round's, the final stage's or signoff's.
+
 Cause and next step
 -------------------
 
-The cause is the size of the copied logic. Every run adds over 2,000 cells whose nets end in the most crowded
-part of the die. Routed among the release's wires (runs a to c), the new nets found the routing already taken.
-Routed together with nearly every release net (runs d and e), global routing fitted with half the hold-back on
-M4 to M7, but the router did not converge as the release's own did. We think the 15,962 nets that keep their
-wires are the difference: the router holds them fixed in its first passes, and on a die this full the rest must
-route around wires that were laid for another placement. That is a guess, since no marker map was written.
+The cause is the size of the copied logic and where it has to go. Every run adds over 2,000 cells whose nets end
+in the most crowded part of the die, around the map tables. Routed among the release's kept wires (runs a to c),
+the new nets found the routing already taken. Routed together with the release's nets, the router converged
+only once the new cells were spread (run g), and then the release's own map read paths came out up to 294 ps
+short of setup, because their nets now detour through the crowded region, and the spread cells' own nets are
+long. The first ECO round recovered most of that, to -110.6 ps by its own figure, before the session ended.
 
 The plan's own targets (cells added at most 1,000, no release cell moved, at most 1,500 nets routed again) are
-missed by all five runs. The trial with the release's register names shows that reshaping the patch does not
-bring the cone down either. What we would try next, in order: keep only the clock network and the nets of the
-hold paths at FF within a few picoseconds, and repair hold after routing as the release's own ECO rounds do; or
-give the router the release's guides for the nets that keep their wires. A full new placement of the patched RTL
-would route, as run eco_balance_trial's placement suggests, but it is not an ECO on the released database.
+missed by every run, and run g misses them further (3,234 cells, 56 moved, 48,213 nets) by design. What we would
+try next, in order: let the two rounds finish on run g's database and read signoff on it; then keep the lend
+unit's cells (the effective pair's cone) at the centre of their pins while spreading the admission cones, and
+route the map tables' nets before the rest; or give the router the release's guides for release nets that no
+new cell touches, so that they do not detour. A full new placement of the patched RTL would route, as run
+eco_balance_trial's placement suggests, but it is not an ECO on the released database.
 
 Not checked: no ECO run produced a final database, so signoff's layout, timing, power, DRC and LVS checks, the
-[frozen] check, the scan shift simulation and the four-state check on the ECO netlist were not run at the ECO
-level. The function checks of the level (lock, design, bench, coverage, mutants) and its early check on the
-synthesized netlist pass in CI.
+[frozen] check (and the exceptions that scripts/eco_frozen_except.py would write), the scan shift simulation
+and the four-state check on the ECO netlist were not run at the ECO level. The function checks of the level
+(lock, design, bench, coverage, mutants) and its early check on the synthesized netlist pass in CI.
 
-``make eco-balance-case`` ran on run release_rebuild's database at commit 333c42c, and the stage stopped as it
-must on a plan with one cone gate left out (``eco_balance: 1 new open inputs: eco_balance_net_n1``).
-``make eco-balance-selftest`` was not run, since the stage now routes nearly every net again, which takes over
-an hour.
+``make eco-balance-case`` ran on the split placement stage at commit d279dbc, and the stage stopped as it must on
+a plan with one cone gate left out (``eco_balance: 1 new open inputs: eco_balance_net_n1``). ``make
+eco-balance-selftest``, which now covers the placement stage only, passed its checks on the release's own
+netlist: 88 cone cells and 9 repair cells added, 17 gates swept, 2 resized, none moved, setup +34.0 ps at SS and
+hold +5.2 ps at FF by placement estimates. The routing stage's two rules (overflow and markers) were not seen to
+stop a run at their present limits, and the second round's empty marker list was never needed.

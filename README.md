@@ -21,7 +21,7 @@ A release is marked by its commit and a row in runs/releases.csv.
 |---|---|---|---|
 | 1.0 | 5f6d264 | rename, checkpoints, quotas set over APB | SIGNOFF OPEN with two items pending (run closure_full) |
 | 1.1 | 70aad7b | the same | signed off: SIGNOFF PASS with 28 checks (runs closure_second and release_clean), 29 with the lock of both levels (run release_rebuild) |
-| 1.2 | not built | dynamic quota rebalancing added as a functional ECO | not signed off: the ECO stage does not yet reach a routed database |
+| 1.2 | not built | dynamic quota rebalancing added as a functional ECO | not signed off: the ECO now routes (run eco_balance_g, 153 router markers), but its repair rounds, final stage and sign-off have not run to the end |
 
 Release 1.1 is the hand-off. Release 1.2 is work in progress, and the next section says where it stands.
 
@@ -51,16 +51,22 @@ minutes with an empty HOME):
 | `signoff run --early` on the ECO level's synthesized netlist, four-state check of the patched RTL | pass |
 | Admission timing with the pair check, patched RTL placed in a folder of its own | ready flops +40.9 ps at SS against +53.0 ps in release 1.1 (run eco_balance_trial) |
 
-What does not: the ECO stage has not yet produced a routed database. It copies 2,110 patched gates into the
+What does not yet: release 1.2 has no final database. The cone step copies 2,110 patched gates into the
 released database, against a few hundred planned, because synthesis maps the admission logic afresh around the
-pair check, and their nets end in the crowded middle of the die. Routed among the release's kept wires, in three
-runs global routing overflowed (3,693 and 2,086 gcells) or crashed, and detailed routing did not converge. Two
-more runs routed nearly every net again on guides of the whole design, with half the release's hold-back on M4
-to M7. Global routing then left only 7 gcells one track over, but detailed routing still stalled near 7,000
-markers (run record "Rebalancing ECO on the released database"). The ECO level's layout, timing, power, DRC, LVS
-and `[frozen]` checks, its views and its own scripts have therefore not run, and each stands in signoff/pending
-with this cause. The ECO's own targets (at most 1,000 cells added, no release cell moved, at most 1,500 nets
-routed again) are missed in every run.
+pair check. Routed among the release's kept wires, in three runs global routing overflowed or crashed and
+detailed routing did not converge, and with most nets routed again it stalled near 7,000 markers. This session
+split the ECO into a placement stage and a routing stage. The new cells are spread by global placement with
+every release cell locked and repaired again after legalization, every signal net but the clock network is
+routed again with M4 to M7 at half the release's hold-back, and the release's own two ECO rounds, final stage and
+GDS stage then run unchanged in the ECO's build folder. Run eco_balance_g (12 threads, commit eb0a5e5) routed
+that way to 153 router markers in 14 passes, where the release's own router left 2. The release's first ECO
+round on it added 242 cells, but its setup repair stopped at -110.6 ps at SS on the lend unit's effective pair,
+which the spread placement put far from its pins. The session ended before the rounds, the final stage and
+signoff had run to the end, so the ECO level's layout, timing, power, DRC, LVS and `[frozen]` checks, its views
+and its own scripts stand in signoff/pending with that cause. The ECO's own targets (at most 1,000 cells added,
+no release cell moved, at most 1,500 nets routed again) are missed in every run: the spread run added 3,234
+cells, moved 56 release cells and routed 48,213 nets again (run record "Rebalancing ECO on the released
+database").
 
 ## Release 1.1
 
@@ -136,8 +142,9 @@ This runs, and counts, the checks that CI runs on every landing:
 - for the ECO level, synthesis of the patched sources, `signoff run --early` on that netlist (`make early-balance`)
   and the four-state run on the patched RTL (`make xcheck-balance`).
 
-It took 18 minutes on a clean clone at commit 5e91123, with an empty HOME, beside other runs. `make bench` runs
-the twelve bench runs alone in about a minute; it also compiles in tb/olkhon_rat_sram_probe.sv, which checks the
+It took 18 minutes on a clean clone at commit 5e91123, with an empty HOME, beside other runs, and 20 minutes 22
+seconds at commit d279dbc beside a 12-thread routing run, which is over the 20 minutes it is held to. `make bench`
+runs the twelve bench runs alone in about a minute; it also compiles in tb/olkhon_rat_sram_probe.sv, which checks the
 SRAM enables from inside the design and which sign-off's bench, held to the ports, leaves out.
 
 ## Full sign-off
@@ -152,7 +159,7 @@ distance, and the IR drop at the sensor's supply pins from the sign-off ir outpu
 the ECO on that database (`make eco-balance views final-report-balance`), signoff on the ECO level, and the same
 scripts on the ECO's database, with the four-state run on the patched RTL and on the routed netlist
 (`make xcheck-netlist-balance`, scripts/xcheck_netlist.sh, and its case without a reset, which must fail). The
-release part took 2 hours with 12 threads (run release_clean). The ECO part fails today at its routing, as the
+release part took 2 hours with 12 threads (run release_clean). The ECO part has not yet run to its end, as the
 section on release 1.2 says. The block is flat, so signoff's timing is its flat timing and no hierarchy script is
 needed.
 
