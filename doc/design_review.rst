@@ -501,9 +501,9 @@ change worked cases through the scripts and the Makefile before the run. Nothing
      - a read of the Makefile and the placement stage
 
 Rows B21 to B32 with the split stage: B21 is reopened as B34, and B24 was reopened and fixed again as B33. B23
-is fixed by the release's rounds after routing. B26 is handled by the first round's blockage of SRAM pin gaps.
-B27, B28 and B29 are moot, since no marker is compared with the release's and no net but the clock network
-keeps its wires. B22 and B30 are left to signoff, and B31 to B36. B25 holds. B32 repeats as B38.
+is left to the release's rounds after routing, whose first round did not converge in run eco_balance_g. B26 is
+handled by the first round's blockage of SRAM pin gaps. B27, B28 and B29 are moot, since no marker is compared
+with the release's and no net but the clock network keeps its wires. B22 and B30 are left to signoff, and B31 to B36. B25 holds. B32 repeats as B38.
 
 After this review we put the spreading of the new cells back into the placement stage (run eco_balance_g), once
 run eco_balance_f had shown the router stalling where the packed new cells were. That change had no review of

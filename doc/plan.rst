@@ -747,6 +747,6 @@ check, so their cones share few nets with the release, and the cone step copies 
 from the release's own register names cut that only to 1,921 in a trial. Routed among the release's kept wires,
 the new nets never converged, so the stage now routes every signal net but the clock network again, which misses
 the target on nets by design (48,213). With the new cells spread, the design routed to 153 markers (run
-eco_balance_g), but the release's map read paths then read up to 294 ps short of setup, and the release's ECO
-rounds had not finished on it when the session ended. The run record "Rebalancing ECO on the released database"
+eco_balance_g), but the release's map read paths then read up to 294 ps short of setup, and the release's first
+ECO round did not converge on it. The run record "Rebalancing ECO on the released database"
 gives each run and what we would try next.

@@ -183,10 +183,13 @@ too: ``eco_balance_188`` drives 32.9 fF with a 527 ps edge on the APB read path.
     eco: 485 nets to route again
     repair_timing -setup: final WNS -110.574 ps, 34 endpoints, at effective[8] of the lend unit
     repair_timing -hold: 198 hold buffers, final worst +3.263 ps
-    router: 11267, 3695, ... violations in its first passes
+    Number of violations = 11267, 3695, 14293, 6722, 5883, 5188, 4859, 4535, 4338, 4141, 3985, 3880
 
-The first round was still routing when the session ended, so we have neither its extracted result nor the second
-round's, the final stage's or signoff's.
+The first round's router holds the other nets' wires fixed in its first passes, and with 198 hold buffers and
+485 nets to fit into the crowded map tables' region it lost only 3 to 8% a pass from its fifth. With 8 of its 20
+passes left at the end of the session it would not have come near the release's, and its rule fails on any new
+marker, so we stopped it. We have neither its extracted result nor the second round's, the final stage's or
+signoff's.
 
 Cause and next step
 -------------------
@@ -196,11 +199,13 @@ in the most crowded part of the die, around the map tables. Routed among the rel
 the new nets found the routing already taken. Routed together with the release's nets, the router converged
 only once the new cells were spread (run g), and then the release's own map read paths came out up to 294 ps
 short of setup, because their nets now detour through the crowded region, and the spread cells' own nets are
-long. The first ECO round recovered most of that, to -110.6 ps by its own figure, before the session ended.
+long. The first ECO round's repair recovered most of that, to -110.6 ps by its own figure, but its router did not
+converge on the 485 nets it changed.
 
 The plan's own targets (cells added at most 1,000, no release cell moved, at most 1,500 nets routed again) are
 missed by every run, and run g misses them further (3,234 cells, 56 moved, 48,213 nets) by design. What we would
-try next, in order: let the two rounds finish on run g's database and read signoff on it; then keep the lend
+try next, in order: a first round on run g's database whose changes route without stalling (a repair round
+with more of its neighbours' wires destroyed, as ``signoff help closing`` suggests for ECOs); then keep the lend
 unit's cells (the effective pair's cone) at the centre of their pins while spreading the admission cones, and
 route the map tables' nets before the rest; or give the router the release's guides for release nets that no
 new cell touches, so that they do not detour. A full new placement of the patched RTL would route, as run

@@ -29,4 +29,4 @@ eco_balance_d,79bf503,eco_global_route,olkhon_rat_balance,10.2,,3.9,524,,,,,cell
 eco_balance_e,64ea85f,eco_detail_route,olkhon_rat_balance,10.2,,3.9,7,6826,,,,cells at the centre of their pins; 33082 nets routed again with 15962 kept; M4 to M7 at half the release's hold-back; router 68553 to 6826 violations in 8 passes of 8 to 9 minutes at 12 threads; stopped as not converging
 eco_balance_probes,ad0631a,eco_global_route,olkhon_rat_balance,-94.1,,5.2,331,18166,,,,scratch probes on run eco_balance_e's placed database: every signal net routed again at the release's adjustments 331 gcells (release's own database 0); router 62079 to 18166 in 4 passes; second repair after legalization -94.1 to +9.0 ps with 14 cells; M4 to M7 halved 0 gcells
 eco_balance_f,ad0631a,eco_detail_route,olkhon_rat_balance,30.2,,5.2,0,11844,,,,split stage with a second repair after legalization; 2389 cells added; every signal net but the clock network routed again (47364) at M4 to M7 halved; router 60598 to 11844 in 4 passes at 12 threads with the markers in the new cells' region; stopped
-eco_balance_g,eb0a5e5,eco_detail_route,olkhon_rat_balance,-293.8,,-82.9,3,153,,,,new cells spread by global placement with release cells locked; 3234 cells added; 48213 nets routed again with the clock network kept; router 56092 to 153 in 14 passes (5613 s at 12 threads); extracted setup -293.8 ps on release map read paths and hold -82.9 ps; first release ECO round repaired setup to -110.6 ps by its own figure and was still routing when the session ended
+eco_balance_g,eb0a5e5,eco_detail_route,olkhon_rat_balance,-293.8,,-82.9,3,153,,,,new cells spread by global placement with release cells locked; 3234 cells added; 48213 nets routed again with the clock network kept; router 56092 to 153 in 14 passes (5613 s at 12 threads); extracted setup -293.8 ps on release map read paths and hold -82.9 ps; first release ECO round repaired setup to -110.6 ps by its own figure but its router went 11267 to 3880 in 12 of 20 passes; stopped

@@ -21,7 +21,7 @@ A release is marked by its commit and a row in runs/releases.csv.
 |---|---|---|---|
 | 1.0 | 5f6d264 | rename, checkpoints, quotas set over APB | SIGNOFF OPEN with two items pending (run closure_full) |
 | 1.1 | 70aad7b | the same | signed off: SIGNOFF PASS with 28 checks (runs closure_second and release_clean), 29 with the lock of both levels (run release_rebuild) |
-| 1.2 | not built | dynamic quota rebalancing added as a functional ECO | not signed off: the ECO now routes (run eco_balance_g, 153 router markers), but its repair rounds, final stage and sign-off have not run to the end |
+| 1.2 | not built | dynamic quota rebalancing added as a functional ECO | not signed off: the ECO now routes (run eco_balance_g, 153 router markers), but the release's first repair round did not converge on it, so there is no final database |
 
 Release 1.1 is the hand-off. Release 1.2 is work in progress, and the next section says where it stands.
 
@@ -61,8 +61,8 @@ routed again with M4 to M7 at half the release's hold-back, and the release's ow
 GDS stage then run unchanged in the ECO's build folder. Run eco_balance_g (12 threads, commit eb0a5e5) routed
 that way to 153 router markers in 14 passes, where the release's own router left 2. The release's first ECO
 round on it added 242 cells, but its setup repair stopped at -110.6 ps at SS on the lend unit's effective pair,
-which the spread placement put far from its pins. The session ended before the rounds, the final stage and
-signoff had run to the end, so the ECO level's layout, timing, power, DRC, LVS and `[frozen]` checks, its views
+which the spread placement put far from its pins, and its router was still at 3,880 markers after 12 of its 20
+passes, so we stopped it. The rounds, the final stage and signoff have therefore not run to the end, so the ECO level's layout, timing, power, DRC, LVS and `[frozen]` checks, its views
 and its own scripts stand in signoff/pending with that cause. The ECO's own targets (at most 1,000 cells added,
 no release cell moved, at most 1,500 nets routed again) are missed in every run: the spread run added 3,234
 cells, moved 56 release cells and routed 48,213 nets again (run record "Rebalancing ECO on the released
