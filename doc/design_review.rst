@@ -508,3 +508,78 @@ with the release's and no net but the clock network keeps its wires. B22 and B30
 After this review we put the spreading of the new cells back into the placement stage (run eco_balance_g), once
 run eco_balance_f had shown the router stalling where the packed new cells were. That change had no review of
 its own before the session ended.
+
+Review of the kept-wire routing stage and of the spread
+-------------------------------------------------------
+
+The eighth ECO change keeps the wires of every net whose pins did not change, so that only the changed nets are
+routed again, and the spreading of the new cells had not been reviewed on its own. A reader with no part in
+either worked cases through flow/eco_balance.tcl, flow/eco_balance_route.tcl, the release's ECO rounds and final
+stage and the Makefile while the first run of the change was routing, and read that run's logs. Nothing was run
+for the review itself. The rows below give what we did about each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B44
+     - The report still wrote a count that the change had removed, so the stage would have stopped on an
+       undefined variable after detailed routing and written no database at all.
+     - high
+     - The count is back. We stopped the run that had the fault after two passes and started it again.
+     - the route stage's report of run eco_balance_i
+   * - B45
+     - The stage had dropped its overflow rule on the grounds that the congestion report counts kept nets twice,
+       and it put the release guides back on kept nets after global routing. Nothing showed either to be needed.
+     - medium
+     - We checked the first on a scratch probe. Global routing leaves the nets with wires and their guides alone
+       (release net ``_26415_`` kept its 23 guides of 72.4 um), so the guide restore is gone and the overflow it
+       reports is real overflow of the changed nets among the kept wires. The stage still stops on router markers
+       only, and the overflow figure stands in its report.
+     - the probe on run eco_balance_g's placement; the overflow line of the route stage's report (1,943 gcells
+       in run eco_balance_h, 977 in run eco_balance_i)
+   * - B46
+     - The spread was not the placement the stage asked for. Incremental global placement set the new cells
+       aside as unplaced, started them at the core's centre and ran at a target density of its own choosing
+       (0.1003), so the 2,205 cells were spread over the free space of the whole die.
+     - high
+     - Tried and withdrawn. Global placement from the centres of their pins (run eco_balance_i) kept setup at
+       +31.3 ps and hold at +5.2 ps with 2,388 cells added and 30 release cells moved, but it packed the new cells
+       to 74% of the map tables' squares and the router lost only 6 to 10% a pass there. The stage is back at the
+       incremental spread, whose router converged. The fault is left open.
+     - the placement stage's report; run eco_balance_i's marker counts
+   * - B47
+     - No rule fails on negative setup or hold between placement and the final stage. The ECO rounds fail only
+       when a slack gets worse.
+     - medium
+     - None. Signoff's ``slack`` judges the final database, and a stop before the final stage would leave no
+       database to judge.
+     - signoff ``slack`` at the ECO level
+   * - B48
+     - The guide restore dropped two flags of each guide.
+     - low
+     - Moot, the restore is gone (B45).
+     - a read of the route stage
+   * - B49
+     - The router names one pin without access points a start, and the stage allows five starts, while far more
+       nets now keep their wires next to new cells.
+     - low
+     - None yet. The limit was not reached in any run.
+     - the route stage's attempt count
+   * - B50
+     - The plan, the README, the run record and the pending list still described the full reroute, and the
+       report's routed-net count leaves out kept nets that the router rips.
+     - medium
+     - The documents describe the kept-wire stage. The count is left as it is and the record says what it counts.
+     - a read of the plan against the scripts
+
+Rows B21 to B43 with kept wires: B21 and B34 are fixed in the main, since the input cone of
+``bru_flush_snap_id[1]`` keeps its release wires unless the router rips it, and B39 likewise for the port net of
+``dsp_uop_valid[0]``. B28 holds again. B24 and B33 are reopened as B45, with M4 to M7 still at half the release's
+hold-back. B35's marker limit stands and can act now that B44 is fixed. B22, B23, B30, B31 and B36 are left as
+before, B25, B26, B40, B41, B42 and B43 hold, B27 and B29 stay moot, and B32 and B38 repeat as B50.

@@ -729,13 +729,15 @@ proof in turn. It copies the fan-in cones of those registers from the patched ne
 pins, registers and any release net proven to compute the same function. The stage then points the changed
 registers at their new cones, gives each new flop the clock leaf of its nearest register on the same clock or
 clock gate, sweeps the gates left without loads, and splices each new flop into the nearest chain of its clock.
-New cells start at the centre of their pins and are spread by global placement with every release cell locked.
+New cells are spread by incremental global placement with every release cell locked. That placer starts
+them at the core's centre and spreads them over the free space of the whole die (design review, row B46).
 Repair then touches only new cells and the release cells on changed nets, once before legalization and once
-after it, at the placement margin. A second make stage routes the design again on guides of the whole design,
-keeping only the clock network's wires. M4 to M7 route at half the release's hold-back, and M2 and M3 keep theirs
-for pin access. The release's own two ECO rounds then repair setup, slew and hold on the extracted database and
-route what they change, and the release's final and GDS stages add fill, the M9 supply pins and the GDS, all
-unchanged and in the ECO's build folder.
+after it, at the placement margin. A second make stage routes only the nets whose pins changed, and every other
+release net keeps its wires and guides unless the detailed router has to move it. M4 to M7 route at half the
+release's hold-back, and M2 and M3 keep theirs for pin access. The stage stops above 1,000 router markers. The
+release's own two ECO rounds then repair setup, slew and hold on the extracted database and route what they
+change, and the release's final and GDS stages add fill, the M9 supply pins and the GDS, all unchanged and in the
+ECO's build folder.
 
 The ECO's own targets follow from the patch. The patched synthesis is 669 cells and 95 flops above the
 release's, and a fifth more for repair buffers gives at most 1,000 cells added. A new cell joins about one and a

@@ -13,15 +13,6 @@ proc step_done {name} {
     set step_start $now
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 proc signal_net {net} {
     return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
 }
@@ -34,60 +25,28 @@ proc count_markers {report} {
     return $count
 }
 
-# Clock network, walked back from every clock pin through the tree's
-# buffers, inverters and gates
-proc clock_nets {} {
-    global block
-    set nets {}
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || ![regexp -nocase {^clk$|clock} [[$iterm getMTerm] getName]]} continue
-            set net [$iterm getNet]
-            for {set depth 0} {$depth < 64 && $net ne "NULL" && ![dict exists $nets [$net getName]]} {incr depth} {
-                dict set nets [$net getName] 1
-                set driver [net_driver $net]
-                if {$driver eq "NULL"} break
-                set master [[[$driver getInst] getMaster] getName]
-                if {[string match ICG* $master]} {
-                    set net [[[$driver getInst] findITerm CLK] getNet]
-                } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
-                    set net [[[$driver getInst] findITerm A] getNet]
-                } else {
-                    break
-                }
-            }
-        }
-    }
-    return $nets
-}
 # Marker lists of an earlier run's rounds would be read as this run's.
 file delete -force $reports/eco_drc.rpt $reports/eco_second_drc.rpt
 step_done read
 
-# Wires routed again
-# With the release's wires kept, the new nets' guides ran through routing
-# that those wires already filled, and detailed routing did not converge in
-# three runs. Keeping the nets of tight hold paths and input cones as well
-# left the router near 7,000 markers after eight passes (run eco_balance_e).
-# Every signal net but the clock network is therefore routed again as the
-# release's own stages routed it, and hold is repaired after routing by the
-# release's ECO rounds.
-set kept_clock [clock_nets]
+# Nets routed again
+# Only nets whose pins changed lost their wires in the placement stage. Every
+# other net keeps its wires, and global and detailed routing leave them and
+# their release guides as they are unless a marker makes the router move one.
+# Routing every signal net again detoured release nets through the map
+# tables' region, and the release map read paths came out 294 ps short of
+# setup (run eco_balance_g).
 set changed 0
 set kept 0
-set ripped 0
 foreach net [$block getNets] {
     if {![signal_net $net]} continue
     if {[$net getWire] eq "NULL"} {
         incr changed
-    } elseif {[dict exists $kept_clock [$net getName]] || [$net getSigType] eq "CLOCK"} {
-        incr kept
     } else {
-        odb::dbWire_destroy [$net getWire]
-        incr ripped
+        incr kept
     }
 }
-puts "eco_balance_route: $changed changed nets, $kept clock nets keep their wires, $ripped more nets routed again"
+puts "eco_balance_route: $changed changed nets, $kept nets keep their wires"
 
 # Supply pins
 # The final stage puts a pin on each M9 strap, so the release's pins go here
@@ -119,8 +78,9 @@ foreach {layer adjustment} $eco_adjustments {
 set congestion_report $reports/eco_balance_congestion.rpt
 file delete -force $congestion_report
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion_report
-# A few gcells over by one track each, as run eco_balance_e left at the east
-# edge of the sensor, are left to detailed routing.
+# Among the kept wires the changed nets overflow about 1,950 gcells, in the
+# map tables' region where the release's own routing is densest. The router
+# works them out, so the stage stops on its markers, not on overflow.
 set overflow 0
 set overflow_tracks 0
 if {[file exists $congestion_report]} {
@@ -133,19 +93,16 @@ if {[file exists $congestion_report]} {
 }
 puts "eco_balance_route: $overflow overflowed gcells after global routing at $eco_adjustments,\
     at most $overflow_tracks tracks over"
-if {$overflow > 20 || $overflow_tracks > 1} {
-    write_db $build/eco_balance_route_overflow.odb
-    error "eco_balance_route: $overflow overflowed gcells after global routing, see $congestion_report"
-}
+
 global_connect
 write_db $build/eco_balance_global_route.odb
 step_done global_route
 
 # Detailed routing as the release's stage runs it
-# The router can stop with DRT-1231 on a pin of a clock net that kept its
-# wires. The stage log names the pin, and the net's wires go as well before
-# the next attempt.
-set route_passes [expr {[info exists ::env(ECO_BALANCE_ROUTE_PASSES)] ? $::env(ECO_BALANCE_ROUTE_PASSES) : 14}]
+# The router can stop with DRT-1231 on a pin of a net that kept its wires.
+# The stage log names the pin, and the net's wires go as well before the
+# next attempt.
+set route_passes [expr {[info exists ::env(ECO_BALANCE_ROUTE_PASSES)] ? $::env(ECO_BALANCE_ROUTE_PASSES) : 20}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set log $build/logs/eco_balance_route.log
 set unreachable {}
@@ -193,8 +150,8 @@ step_done detailed_route
 # fail on any new one.
 set report [open $reports/eco_balance_route.txt w]
 puts $report "nets_changed $changed"
-puts $report "nets_rerouted [expr {$changed + $ripped}]"
-puts $report "clock nets that kept their wires $kept"
+puts $report "nets_rerouted [expr {$changed + [dict size $unreachable]}]"
+puts $report "nets that kept their wires $kept"
 puts $report "overflowed gcells $overflow at $eco_adjustments, at most $overflow_tracks tracks over"
 puts $report "router markers $markers after $route_passes passes, $attempt attempts,\
     [dict size $unreachable] nets for pins without access"
