@@ -551,8 +551,10 @@ for the review itself. The rows below give what we did about each finding.
      - Tried and withdrawn. Global placement from the centres of their pins (run eco_balance_i) kept setup at
        +31.3 ps and hold at +5.2 ps with 2,388 cells added and 30 release cells moved, but it packed the new cells
        to 74% of the map tables' squares and the router lost only 6 to 10% a pass there. The stage is back at the
-       incremental spread, whose router converged. The fault is left open.
-     - the placement stage's report; run eco_balance_i's marker counts
+       incremental spread, whose router got further (1,381 markers in run eco_balance_j), but whose long new nets
+       read -964.2 ps of setup once routed. The fault is left open.
+     - the placement stage's report; the marker counts of runs eco_balance_i and eco_balance_j; run j's
+       extracted timing
    * - B47
      - No rule fails on negative setup or hold between placement and the final stage. The ECO rounds fail only
        when a slack gets worse.
@@ -581,5 +583,5 @@ for the review itself. The rows below give what we did about each finding.
 Rows B21 to B43 with kept wires: B21 and B34 are fixed in the main, since the input cone of
 ``bru_flush_snap_id[1]`` keeps its release wires unless the router rips it, and B39 likewise for the port net of
 ``dsp_uop_valid[0]``. B28 holds again. B24 and B33 are reopened as B45, with M4 to M7 still at half the release's
-hold-back. B35's marker limit stands and can act now that B44 is fixed. B22, B23, B30, B31 and B36 are left as
+hold-back. B35's marker limit stands, and with B44 fixed it stopped a run at 1,487 markers. B22, B23, B30, B31 and B36 are left as
 before, B25, B26, B40, B41, B42 and B43 hold, B27 and B29 stay moot, and B32 and B38 repeat as B50.

@@ -2,8 +2,9 @@ Rebalancing ECO on the released database
 ========================================
 
 The ECO stage (``make eco-balance``, flow/eco_balance_cones.py and flow/eco_balance.tcl) takes the release 1.1
-final database that make rebuilt, copies in the patched logic and routes the changed nets. Five runs got as far
-as detailed routing, and none produced a routed database. Release 1.2 is therefore not built yet, and release
+final database that make rebuilt, copies in the patched logic and routes the changed nets. Ten runs got as far
+as detailed routing, one of them produced a routed database (run eco_balance_g, with every net routed again), and
+none produced a final one. Release 1.2 is therefore not built yet, and release
 1.1 stays the signed-off hand-off. This record gives what each run did, what stopped it, and what we would change.
 
 The patch and its cones
@@ -191,25 +192,137 @@ passes left at the end of the session it would not have come near the release's,
 marker, so we stopped it. We have neither its extracted result nor the second round's, the final stage's or
 signoff's.
 
+Release wires kept
+------------------
+
+Run g's full reroute cost the release its own timing. Global routing had sent release nets round the crowded map
+tables' region: the net of ``_59659_`` that ended 294 ps short had 23 guides of 72.4 um in the release and 137
+guides of 268.5 um in run g, though neither of its cells moved. This session's runs therefore route only the nets
+whose pins changed, as the plan says, and keep every other release wire. A reader with no part in it reviewed the
+change and the spread while its first run was routing (design review, section "Review of the kept-wire routing
+stage and of the spread").
+
+We probed run g's placed database first (run eco_balance_keep_probes, scratch, 7 and 12 threads). With the
+release wires kept, global routing leaves those nets and their guides alone (``_26415_`` kept its 23 guides), so
+its overflow is that of the changed nets alone among the kept wires: 1,956 gcells, against 3 for the full
+reroute. Detailed routing still went down steadily, by a quarter a pass at about four minutes a pass::
+
+    Number of violations = 49846, 17672, 15712, 8878, 6294, 4771
+
+Incremental global placement from the same centres did not place at all, since it skips placed cells
+(GPL-0156). Global placement of the whole design from the centres of the pins, with every release cell locked,
+started the new cells where they should start, but at the usual stop of 0.10 it diverged (GPL-0305) after 2,530
+iterations with its overflow stuck near 0.12, because the locked cells already fill bins beyond the target. At
+0.15 it stopped after 380 iterations. That placement kept setup at +31.3 ps and hold at +5.2 ps by placement
+estimates with 2,388 cells added, 176 release cells resized and 30 moved, and 3,621 changed nets, against run
+g's -20.0 ps, -6.9 ps, 3,234, 217, 56 and 4,627. Among the kept wires it overflowed 952 gcells. Lower target
+densities spread the cells little and overflowed more (1,091 at 0.62, 1,502 at 0.55).
+
+=====================================  ===================  ==================  ==================  ==================
+Placement                              run g (incremental)  from pins, 0.70     from pins, 0.62     from pins, 0.55
+=====================================  ===================  ==================  ==================  ==================
+Cells added                            3,234                2,388               2,364               2,377
+Release cells resized, moved           217, 56              176, 30             145, 33             194, 44
+Setup at SS, hold at FF (placement)    -20.0 ps, -6.9 ps    +31.3 ps, +5.2 ps   +30.2 ps, +5.2 ps   +29.8 ps, +5.2 ps
+Hottest map square (release 43%)       49%                  74%                 70%                 67%
+Overflow among the kept wires          1,956 gcells         952 gcells          1,091 gcells        1,502 gcells
+=====================================  ===================  ==================  ==================  ==================
+
+Run eco_balance_h (12 threads) was the first make run of the kept-wire stage on run g's placement. Its first
+start would have lost the whole route to a report fault that the review found (B44), so we stopped it and
+started it again. Global routing overflowed 1,943 gcells, and the router went 50,953, 17,714, 15,725 and 9,154
+in four passes. We stopped it there to try the placement from the pins.
+
+Run eco_balance_i (12 threads) placed from the pins at 0.70 and routed the 3,702 changed nets among the kept
+wires. Global routing overflowed 977 gcells, and detailed routing went as follows::
+
+    Number of violations = 32980, 12330, 11327, 8070, 7223, 6822
+
+From the third pass on it lost only 6 to 10% a pass at seven to ten minutes a pass, with 5,476 of the 7,223
+markers after the fifth pass in the three 10 um squares at x = 100 um, y = 70 to 100 um, where the new cells
+stood at 62 to 74% of the area. Twenty passes would have left well over the stage's limit of 1,000, so we
+stopped it and put the incremental spread back.
+
+Run eco_balance_j (12 threads, commit 0d4b5df) is run h again, on run g's placement with the incremental spread
+put back, and make took it from the placement stage on. Placement gave run g's figures exactly, and routing
+repeated run h's first four passes marker for marker. It then went on as follows::
+
+    eco_balance_route: 4627 changed nets, 45381 nets keep their wires
+    eco_balance_route: 1943 overflowed gcells after global routing at M2 0.4 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+    Number of violations = 50953, 17714, 15725, 9154, 6647, 4947, 3702, 3003, 2599, 2234, 1763, 1639, 1487,
+                           1390, 1381
+
+The passes took four to seven minutes each up to the eleventh and then grew to 15 and 23 minutes, with the
+machine's load near 2, since the router's last workers sit on a few crowded squares and run almost alone. After
+the fifteenth pass only 81 of the 1,381 markers named a new net. The rest lay between release nets that the
+router had moved, 723 of them in the two 10 um squares at x = 80 um, y = 70 to 90 um, where the map read logic
+sits, and 720 were on M2, mostly end-of-line keep-outs. With five passes left and the count falling by 1% a
+pass, the stage would have stopped on its limit of 1,000 markers, so we stopped it at the session's end.
+
+To read its timing we ran the same stage in a scratch folder with ``ECO_BALANCE_ROUTE_PASSES=12``, which
+repeated run j's passes exactly up to 1,487 markers (the router counts from pass 0, so that is 13 passes). The
+stage then stopped on its marker limit, as it must, and saved the database under its other name::
+
+    Error: eco_balance_route.tcl, 171 eco_balance_route: 1487 router markers after 12 passes, more than 1000
+
+This is the first run in which the limit acted. We extracted that database as the release's ECO rounds do and
+read it with both corners loaded, as they read it (a database with 1,487 markers, so the figures are rough)::
+
+    timing: setup SS -964.2 ps, hold FF -233.5 ps, slew violators 486
+    ready_state[0]$_SDFF_PP0_/D               1446.1 2410.3 -964.2 (VIOLATED)
+    u_rename.r2_table_tag[16]$_DFF_P_/D       1413.7 1475.6  -61.8 (VIOLATED)
+    flush_snap_id[1]$_DFF_P_/D (hold, FF)      257.1  278.4   21.3 (MET)
+
+Keeping the wires did what it was meant to for the release's own paths: the map read path that run g took to
+-293.8 ps reads -61.8 ps, against +86.5 ps on the release's own database in the same session, and the input
+hold path of ``bru_flush_snap_id[1]`` keeps +21.3 ps. The new logic is far worse. The worst paths run through the
+admission logic of the ready flops and the APB read mux, where new gates drive long nets among the kept wires
+(an ``INVx1`` into 54.3 fF with a 664 ps edge, ``eco_balance_166`` into 22.8 fF with 489 ps), and the hold misses
+are on the APB counter copies, whose new nets are short. The placement estimates had read -20.0 ps and -6.9 ps.
+The release's ECO rounds, which repaired run g from -293.8 to -110.6 ps, would have to recover a gap three
+times as large.
+
+=====================================  ==================  ===================  ===================  =====================
+Figure                                 release 1.1         eco_balance_g        eco_balance_i        eco_balance_j
+=====================================  ==================  ===================  ===================  =====================
+Placement of the new cells                                 spread over the die  from their pins      spread over the die
+Nets routed again                                          48,213 (all)         3,702 changed        4,627 changed
+Cells added, release cells moved       (46,123 placed)     3,234, 56            2,388, 30            3,234, 56
+Setup at SS, placement estimates       +40.1 ps (signoff)  -20.0 ps             +31.3 ps             -20.0 ps
+Setup at SS, extracted                 +4.3 ps (ours)      -293.8 ps            not routed           -964.2 ps (13 passes)
+Hold at FF, extracted                  +4.0 ps (ours)      -82.9 ps             not routed           -233.5 ps (13 passes)
+Global-route overflow                  0                   3 gcells             977 gcells           1,943 gcells
+Router markers                         0                   153 after 15 passes  6,822 after 6        1,381 after 15
+=====================================  ==================  ===================  ===================  =====================
+
+The release column's extracted figures are our own extraction of the release's database after its second
+ECO round, read the same way, and the signoff figure is signoff's. Slew and IR were not read on any ECO database but
+run j's copy (486 slew violators).
+
 Cause and next step
 -------------------
 
 The cause is the size of the copied logic and where it has to go. Every run adds over 2,000 cells whose nets end
-in the most crowded part of the die, around the map tables. Routed among the release's kept wires (runs a to c),
-the new nets found the routing already taken. Routed together with the release's nets, the router converged
-only once the new cells were spread (run g), and then the release's own map read paths came out up to 294 ps
-short of setup, because their nets now detour through the crowded region, and the spread cells' own nets are
-long. The first ECO round's repair recovered most of that, to -110.6 ps by its own figure, but its router did not
-converge on the 485 nets it changed.
+in the most crowded part of the die, around the map tables. Routed together with the release's nets (run g), the
+design converged, but global routing sent release nets round the crowded region and their paths lost up to
+294 ps. Routed among the release's kept wires (runs a to c, h and j), the changed nets find the routing taken,
+and the router can make room only by moving release nets, a few crowded squares at a time, until a pass takes
+over 20 minutes and gains 1%. Spreading the new cells over the whole die (run g's placement) lets the router get
+further than packing them near their pins (run i), but it makes the new nets long, and once routed among the
+kept wires they read up to 964 ps short of setup while the release's own paths stayed close to their release
+figures. So keeping the wires settles the release's timing, and the placement of the new cells now decides the
+rest.
 
 The plan's own targets (cells added at most 1,000, no release cell moved, at most 1,500 nets routed again) are
-missed by every run, and run g misses them further (3,234 cells, 56 moved, 48,213 nets) by design. What we would
-try next, in order: a first round on run g's database whose changes route without stalling (a repair round
-with more of its neighbours' wires destroyed, as ``signoff help closing`` suggests for ECOs); then keep the lend
-unit's cells (the effective pair's cone) at the centre of their pins while spreading the admission cones, and
-route the map tables' nets before the rest; or give the router the release's guides for release nets that no
-new cell touches, so that they do not detour. A full new placement of the patched RTL would route, as run
-eco_balance_trial's placement suggests, but it is not an ECO on the released database.
+missed by every run. What we would try next, in order. First, make the copied logic smaller in the patch itself:
+the ready flops' cones take 844 of the 2,110 gates because synthesis maps their admission logic afresh around
+the pair check, and a patch that keeps the pair check in a module of its own, outside the logic that the
+release already has, would leave that logic to match the release's nets. Second, spread the new cells from
+their pins with a target density between the two placements we ran, so that the hottest square stays near the
+release's 55%. Third, give the route stage time for its last passes: routing only the changed nets leaves the
+release's paths as they were, and the first twelve passes of run j took 68 minutes. A full new placement of the
+patched RTL would route, as run eco_balance_trial's placement suggests, but it is not an ECO on the released
+database.
 
 Not checked: no ECO run produced a final database, so signoff's layout, timing, power, DRC and LVS checks, the
 [frozen] check (and the exceptions that scripts/eco_frozen_except.py would write), the scan shift simulation
@@ -220,5 +333,6 @@ and the four-state check on the ECO netlist were not run at the ECO level. The f
 a plan with one cone gate left out (``eco_balance: 1 new open inputs: eco_balance_net_n1``). ``make
 eco-balance-selftest``, which now covers the placement stage only, passed its checks on the release's own
 netlist: 88 cone cells and 9 repair cells added, 17 gates swept, 2 resized, none moved, setup +34.0 ps at SS and
-hold +5.2 ps at FF by placement estimates. The routing stage's two rules (overflow and markers) were not seen to
-stop a run at their present limits, and the second round's empty marker list was never needed.
+hold +5.2 ps at FF by placement estimates. The routing stage's marker rule stopped the
+12-pass copy of run j at 1,487 markers, its overflow rule is gone, and the second round's empty marker list was
+never needed.

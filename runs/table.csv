@@ -30,6 +30,7 @@ eco_balance_e,64ea85f,eco_detail_route,olkhon_rat_balance,10.2,,3.9,7,6826,,,,ce
 eco_balance_probes,ad0631a,eco_global_route,olkhon_rat_balance,-94.1,,5.2,331,18166,,,,scratch probes on run eco_balance_e's placed database: every signal net routed again at the release's adjustments 331 gcells (release's own database 0); router 62079 to 18166 in 4 passes; second repair after legalization -94.1 to +9.0 ps with 14 cells; M4 to M7 halved 0 gcells
 eco_balance_f,ad0631a,eco_detail_route,olkhon_rat_balance,30.2,,5.2,0,11844,,,,split stage with a second repair after legalization; 2389 cells added; every signal net but the clock network routed again (47364) at M4 to M7 halved; router 60598 to 11844 in 4 passes at 12 threads with the markers in the new cells' region; stopped
 eco_balance_g,eb0a5e5,eco_detail_route,olkhon_rat_balance,-293.8,,-82.9,3,153,,,,new cells spread by global placement with release cells locked; 3234 cells added; 48213 nets routed again with the clock network kept; router 56092 to 153 in 14 passes (5613 s at 12 threads); extracted setup -293.8 ps on release map read paths and hold -82.9 ps; first release ECO round repaired setup to -110.6 ps by its own figure but its router went 11267 to 3880 in 12 of 20 passes; stopped
-eco_balance_keep_probes,1338ffa,eco_global_route,olkhon_rat_balance,31.3,,5.2,952,4771,,,,scratch probes: run eco_balance_g's placement with release wires kept overflowed 1956 gcells and routed 49846 to 4771 in 6 passes (12 threads); global placement from the pins' centres with release cells locked diverged at overflow 0.10 and stopped at 0.15 with +31.3/+5.2 ps and 2388 cells; 952 gcells among kept wires at density 0.70; 1091 at 0.62; 1502 at 0.55
-eco_balance_h,1338ffa,eco_detail_route,olkhon_rat_balance,-20.0,,-6.9,1943,9154,,,,run eco_balance_g's placement; only the 4627 changed nets routed with every other release wire kept; router 50953 to 9154 in 4 passes at 12 threads; stopped to try the placement from the pins
-eco_balance_i,1338ffa,eco_detail_route,olkhon_rat_balance,31.3,,5.2,977,6822,,,,new cells spread by global placement from the centres of their pins (density 0.70; overflow 0.15); 2388 cells added; 30 moved; 3702 changed nets routed with release wires kept; router 32980 to 6822 in 6 passes at 7 to 10 minutes with 5476 of the markers in three squares at x = 100 um; stopped as not converging
+eco_balance_keep_probes,0d4b5df,eco_global_route,olkhon_rat_balance,31.3,,5.2,952,4771,,,,scratch probes: run eco_balance_g's placement with release wires kept overflowed 1956 gcells and routed 49846 to 4771 in 6 passes (12 threads); global placement from the pins' centres with release cells locked diverged at overflow 0.10 and stopped at 0.15 with +31.3/+5.2 ps and 2388 cells; 952 gcells among kept wires at density 0.70; 1091 at 0.62; 1502 at 0.55
+eco_balance_h,0d4b5df,eco_detail_route,olkhon_rat_balance,-20.0,,-6.9,1943,9154,,,,run eco_balance_g's placement; only the 4627 changed nets routed with every other release wire kept; router 50953 to 9154 in 4 passes at 12 threads; stopped to try the placement from the pins
+eco_balance_i,0d4b5df,eco_detail_route,olkhon_rat_balance,31.3,,5.2,977,6822,,,,new cells spread by global placement from the centres of their pins (density 0.70; overflow 0.15); 2388 cells added; 30 moved; 3702 changed nets routed with release wires kept; router 32980 to 6822 in 6 passes at 7 to 10 minutes with 5476 of the markers in three squares at x = 100 um; stopped as not converging
+eco_balance_j,0d4b5df,eco_detail_route,olkhon_rat_balance,-20.0,,-6.9,1943,1381,,,,run eco_balance_h again to the end: run g's placement; 4627 changed nets routed with every other release wire kept; router 50953 to 1381 in 15 of 20 passes at 12 threads with passes growing from 4 to 23 minutes; 1300 of the last markers between release nets in the map read squares; stopped at the session's end; extracted timing of its 12-pass copy in the run record

@@ -21,7 +21,7 @@ A release is marked by its commit and a row in runs/releases.csv.
 |---|---|---|---|
 | 1.0 | 5f6d264 | rename, checkpoints, quotas set over APB | SIGNOFF OPEN with two items pending (run closure_full) |
 | 1.1 | 70aad7b | the same | signed off: SIGNOFF PASS with 28 checks (runs closure_second and release_clean), 29 with the lock of both levels (run release_rebuild) |
-| 1.2 | not built | dynamic quota rebalancing added as a functional ECO | not signed off: the ECO now routes (run eco_balance_g, 153 router markers), but the release's first repair round did not converge on it, so there is no final database |
+| 1.2 | not built | dynamic quota rebalancing added as a functional ECO | not signed off: no final database; routing only the changed nets stalled at 1,381 router markers (run eco_balance_j), and routing every net detoured the release's own paths (run eco_balance_g) |
 
 Release 1.1 is the hand-off. Release 1.2 is work in progress, and the next section says where it stands.
 
@@ -53,20 +53,24 @@ minutes with an empty HOME):
 
 What does not yet: release 1.2 has no final database. The cone step copies 2,110 patched gates into the
 released database, against a few hundred planned, because synthesis maps the admission logic afresh around the
-pair check. Routed among the release's kept wires, in three runs global routing overflowed or crashed and
-detailed routing did not converge, and with most nets routed again it stalled near 7,000 markers. This session
-split the ECO into a placement stage and a routing stage. The new cells are spread by global placement with
-every release cell locked and repaired again after legalization, every signal net but the clock network is
-routed again with M4 to M7 at half the release's hold-back, and the release's own two ECO rounds, final stage and
-GDS stage then run unchanged in the ECO's build folder. Run eco_balance_g (12 threads, commit eb0a5e5) routed
-that way to 153 router markers in 14 passes, where the release's own router left 2. The release's first ECO
-round on it added 242 cells, but its setup repair stopped at -110.6 ps at SS on the lend unit's effective pair,
-which the spread placement put far from its pins, and its router was still at 3,880 markers after 12 of its 20
-passes, so we stopped it. The rounds, the final stage and signoff have therefore not run to the end, so the ECO level's layout, timing, power, DRC, LVS and `[frozen]` checks, its views
-and its own scripts stand in signoff/pending with that cause. The ECO's own targets (at most 1,000 cells added,
-no release cell moved, at most 1,500 nets routed again) are missed in every run: the spread run added 3,234
-cells, moved 56 release cells and routed 48,213 nets again (run record "Rebalancing ECO on the released
-database").
+pair check. The ECO is two make stages. The placement stage copies the cones, sweeps, stitches the new flops,
+spreads the new cells by global placement with every release cell locked and repairs before and after
+legalization. The routing stage routes only the nets whose pins changed, with every other release net keeping its
+wires, and the release's own two ECO rounds, final stage and GDS stage then run unchanged in the ECO's build
+folder. Routing every signal net again (run eco_balance_g) converged to 153 markers, but it detoured release nets,
+and the release's map read paths came out 294 ps short of setup. With the release wires kept, run eco_balance_j
+(12 threads, commit 0d4b5df) left the release's timing in place but routed the 4,627 changed nets only to 1,381
+markers in 15 of 20 passes, each pass by then taking over 15 minutes, so we stopped it. Its database after 13 passes, extracted in a scratch
+session, read setup -964.2 ps at SS on the new admission logic into `ready_state[0]` and hold -233.5 ps at FF on
+APB counter paths, with 486 slew violators, because the new nets that the spread placement made long detour
+round the kept wires. Spreading the new
+cells from the centres of their pins instead (run eco_balance_i) kept setup at +31.3 ps by placement estimates,
+but packed them into three squares where the router stalled. The rounds, the final stage and signoff have therefore
+not run, so the ECO level's layout, timing, power, DRC, LVS and `[frozen]` checks, its views and its own scripts
+stand in signoff/pending with that cause. The ECO's own targets (at most 1,000 cells added, no release cell moved,
+at most 1,500 nets routed again) are missed in every run: the best are 2,351 cells added (run eco_balance_e), 30
+release cells moved (run eco_balance_i) and 3,432 nets routed again (run eco_balance_b), and run eco_balance_j
+adds 3,234, moves 56 and routes 4,627 (run record "Rebalancing ECO on the released database").
 
 ## Release 1.1
 
