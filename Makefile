@@ -407,7 +407,7 @@ early-balance: eco-balance-synth
 
 # Four-state simulation of the patched RTL, and of the ECO's routed netlist from the shift simulation's copy
 ECO_XCHECK_FILES = $(ECO_BALANCE)/src/tb/olkhon_rat_xcheck_tb.sv views/thermal_sensor_pkg.sv views/thermal_sensor.sv \
-    sim/*.sv $(shell cat $(ECO_BALANCE)/rtl.f 2>/dev/null)
+    $(ECO_BALANCE)/src/sim/*.sv $(shell cat $(ECO_BALANCE)/rtl.f 2>/dev/null)
 xcheck-balance: $(ECO_BALANCE)/rtl.f
 	@mkdir -p $(ECO_BALANCE)/xcheck
 	iverilog -g2012 -gsupported-assertions -o $(ECO_BALANCE)/xcheck/sim -s olkhon_rat_xcheck_tb $(ECO_XCHECK_FILES) \

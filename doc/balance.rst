@@ -4,7 +4,8 @@ Quota rebalancing (release 1.2)
 Release 1.2 lets a thread that is held back by its quota borrow the headroom that the other thread leaves unused,
 and gives it back as soon as the other thread needs it. The APB pair (QUOTA0, QUOTA1), called (Q0, Q1) below,
 stays each thread's base share. A new unit, ``rat_quota_balance`` (instance ``u_quota_balance``, core clock),
-holds the effective pair (E0, E1) in flops, and admission compares against E in place of Q. Lending moves
+computes the effective pair (E0, E1), which the core's quota copy flops hold in place of Q, so admission
+compares against E with the release 1.1 logic. Lending moves
 headroom between the threads but never adds to it: a second compare holds both threads together within
 Q0 + Q1. The change is made as a functional ECO on the release 1.1 database. This page is the specification of
 the change, and everything here is visible to the testbench through the ports, the APB registers and the
@@ -36,12 +37,13 @@ refused *t*            ``rob_quota_stall[t]``: thread *t* failed its quota or th
 Normal operation
 ----------------
 
-Every cycle the unit computes the next lend from the terms of that cycle, and loads the lend, E0, E1 and S at the
-next edge. Q comes from the core copy of the quota pair, so E and S follow a new pair one edge after the copy
-does.
+Every cycle the unit computes the next lend and the next E from the terms of that cycle, and the lend, E0, E1
+and S change at the next edge. Q comes from the core's base copy of the quota pair, so E and S follow a new pair
+one edge after the base copy does.
 
 * Growth. When the lend is 0, or names *t* as borrower, and thread *t* is refused, the other thread *u* is
-  not refused, Q *t* is at least 4 and spare *u* is positive, the lend grows by spare *u* with *t* as borrower.
+  not refused, Q *t* is at least 4 and spare *u* is positive, the lend grows by spare *u* with *t* as borrower,
+  but never beyond 511 - Q *t*, so that E *t* fits the nine bits of a quota field.
 * Reclaim. When the lend is positive and spare *u* of its lender is negative, the lend shrinks by the smaller of
   the lend and -spare *u*. A lend that reaches 0 names no borrower.
 * Hold. In the flush cycle of the borrower (the cycle that follows the edge at which ``bru_flush_valid`` is
@@ -58,12 +60,13 @@ its occupancy, its reservations and R, and no further. With the lender idle at o
 thread 0 borrowing. Because spare is measured against E *u*,
 a growth never takes E *u* below the lender's occupancy and reservation plus R, and neither E goes negative.
 
-A lender that resumes has R of its own E free beyond its reservations, so it is admitted at once for at least
-R / 4 = 2 groups of four destinations (3 in the example above, since its reservation already held one). Each group it takes lowers its spare by four, and the lend shrinks by the deficit
-one edge later, so the lender keeps renaming in every cycle while the lend lasts and the borrower is within the
-pair. Its whole share comes back as the borrower retires: the borrower may hold more than its new E and is then
-refused until retirement brings it back under, as after a lowered quota. This bound rests on the borrower's
-retirement, not on a number of cycles.
+With S at most ``NUM_PREGS`` - 132, a lender that resumes has R of its own E free beyond its reservations, so it is
+admitted at once for at least R / 4 = 2 groups of four destinations (3 in the example above, since its reservation
+already held one). Each group it takes lowers its spare by four, and the lend shrinks by the deficit one edge
+later, so the lender keeps renaming in every cycle while the lend lasts and the borrower is within the pair. Its
+whole share comes back as the borrower retires: the borrower may hold more than its new E and is then refused until
+retirement brings it back under, as after a lowered quota. This bound rests on the borrower's retirement, not on a
+number of cycles.
 
 Admission
 ---------
@@ -102,14 +105,15 @@ Registers
 Offset      Name          Access  Fields                                               Reset
 ==========  ============  ======  ===================================================  ===================
 0x024       BALANCE       RW      [0] rebalancing enable                               1
-0x028       EFFECTIVE0    RO      [9:0] E0                                             (NUM_PREGS-132)/2
-0x02C       EFFECTIVE1    RO      [9:0] E1                                             (NUM_PREGS-132)/2
+0x028       EFFECTIVE0    RO      [8:0] E0                                             (NUM_PREGS-132)/2
+0x02C       EFFECTIVE1    RO      [8:0] E1                                             (NUM_PREGS-132)/2
 ==========  ============  ======  ===================================================  ===================
 
 The enable crosses into the core domain with the quota pair, as one word of 19 bits through the release 1.1
 quota handshake. EFFECTIVE0 and EFFECTIVE1 join OCCUPANCY0, OCCUPANCY1 and FREE_COUNT in the counter set and
-are read the same way, as the latest complete set. Writes to BALANCE bits above 0 are ignored. Offsets 0x024 to
-0x02C no longer answer with ``apb_pslverr``.
+are read the same way, as the latest complete set. Writes to BALANCE bits above 0 are ignored. A read of 0x024 to
+0x02C and a write of BALANCE no longer answer with ``apb_pslverr``, while a write of EFFECTIVE0 or EFFECTIVE1
+does, as for any read-only register.
 
 Mode changes and resets
 -----------------------
@@ -143,7 +147,8 @@ the ports show (groups taken, flushes, retirements, ``rob_quota_stall``), keeps 
 unknown handshake timing allows, and narrows it at rest and at every read of EFFECTIVE0 and EFFECTIVE1. It
 holds these every cycle:
 
-* E0 + E1 = S, and S is the sum of the core copy of the pair as it was one edge before;
+* E0 + E1 = S, and S is the sum of the base copy of the pair as it was one edge before;
+* neither E is above 511;
 * after every edge at which the lend grew, E *u* is at least occupancy *u* + reservation *u* + R, with the terms
   of that cycle;
 * occupancy 0 + occupancy 1 is at most S, except after a lowered pair or a cleared lend until it first falls

@@ -585,3 +585,73 @@ Rows B21 to B43 with kept wires: B21 and B34 are fixed in the main, since the in
 ``dsp_uop_valid[0]``. B28 holds again. B24 and B33 are reopened as B45, with M4 to M7 still at half the release's
 hold-back. B35's marker limit stands, and with B44 fixed it stopped a run at 1,487 markers. B22, B23, B30, B31 and B36 are left as
 before, B25, B26, B40, B41, B42 and B43 hold, B27 and B29 stay moot, and B32 and B38 repeat as B50.
+
+Review of the reshaped patch
+----------------------------
+
+The ninth change reshapes eco/balance.patch so that the ECO copies less logic into the released netlist. The
+effective pair moves into the release's own quota copy flops, which the release's admission compare already
+reads, and the base pair moves to new flops. The new terms join the release's next-state logic of the ready
+flops, the quota stall flops and the APB response registers through instanced kit AND2 and OR2 cells, which
+synthesis cannot merge into the release's logic, so that the cone step finds the release's nets for everything
+ahead of them. A lend is capped so that the borrower's E fits the nine bits of those flops. A reader with no
+part in the change worked the cases below on the patched sources, ran the bench and a unit harness of the APB
+block and the rebalancing unit in a scratch folder, and ran a mutant with the cap removed. Synthesis, the ECO
+stages and signoff were not run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B51
+     - No bench case reached the nine-bit cap. With the cap removed all twelve runs still passed, although with
+       QUOTA0 = 20 and QUOTA1 = 511 the borrower's E of 523 would wrap to 11 and stop the thread. The model
+       checked the lend against nine bits but not E.
+     - medium
+     - The ``balance`` run now holds thread 1 with the pair (20, 511), fills thread 0 and reads E = (511, 20),
+       and the model fails any E above 511. The same mutant now fails ``balance`` ("rob_quota_stall[0] is high,
+       but thread 0 fits its E and the pair").
+     - ``balance`` (case "pair above 511")
+   * - B52
+     - The comment above the new pair still said that the lender keeps exactly its need, and the unit's opening
+       comment ran to five sentences.
+     - low
+     - Both rewritten.
+     - a read of rat_quota_balance
+   * - B53
+     - The specification named one core copy for both pairs, said that the unit loads E, and had no check that
+       bounds E.
+     - low
+     - It names the base copy of Q, says that E changes at the next edge, and lists "neither E is above 511" among
+       the checks.
+     - a read of the specification, section "Normal operation"
+   * - B54
+     - Both specifications said that offsets 0x024 to 0x02C no longer answer with ``apb_pslverr``, but a write of
+       EFFECTIVE0 or EFFECTIVE1 still does, as for any read-only register. This predates the change.
+     - low
+     - Both now say that a read, or a write of BALANCE, no longer answers with an error.
+     - ``apb`` (write of EFFECTIVE0 expects an error)
+   * - B55
+     - The specification's promise that a resuming lender is admitted at once holds only with S at most
+       ``NUM_PREGS`` - 132. With the pair (40, 300) the borrower took every free tag and the lender waited for
+       its retirement. This predates the change.
+     - low
+     - The condition is now in that sentence.
+     - the reviewer's scratch run with the pair (40, 300); no bench case
+   * - B56
+     - The first form of the change tied the quota copy's clock gate on. Timing then treated the gate's output as
+       no clock at all, and the quota copy flops' inputs went unconstrained in a fresh session.
+     - high
+     - The gate's enable is now high in every cycle in which E can change, taken from flops alone (a changed
+       word, a cleared enable, either quota stall, a lend now or in the cycle before).
+     - the placement stage's timing, which reads the quota copy flops as constrained endpoints
+
+B56 was found by us while reading the first placement's timing, before the review. The reviewer also noted that
+the bench's ``clear_lend`` step can land both of its BALANCE writes in one handshake round, in which case the
+lend is rightly kept. The model accepts either outcome, so no false failure follows, but a case that relies on
+it may start with a lend. We left it as it is.

@@ -337,7 +337,7 @@ Admission by quota               Thread *t* is judged against its effective quot
 New quota pair                   Reaches E one core edge after the core copy, so within 6 APB cycles plus 5 core
                                  cycles of the write.
 Registers                        BALANCE (0x024), EFFECTIVE0 (0x028) and EFFECTIVE1 (0x02C) are added. These
-                                 offsets no longer answer with ``apb_pslverr``.
+                                 offsets no longer answer a read, or a write of BALANCE, with ``apb_pslverr``.
 Counters                         EFFECTIVE0 and EFFECTIVE1 travel in the counter set with the occupancies and
                                  FREE_COUNT.
 Flush contention                 Also the other thread holding more than its E after its lend was reclaimed, so

@@ -694,25 +694,32 @@ database that make rebuilt.
 Logic
 ~~~~~
 
-``rat_quota_balance`` (instance ``u_quota_balance``) sits between the core copy of the quota pair and the free
-list. It holds the lend, its borrower, the effective pair and the quota sum in flops, and computes the next lend
-from the lender's occupancy and groups in flight in a cycle of its own, so nothing it does touches the
-allocation loop. The free list's own compare reads E in place of Q, and the pair check stands beside it with
-the same depth, so the late R2 destination count still passes only the final comparator. BALANCE joins the quota
-word as its top bit, and EFFECTIVE0 and EFFECTIVE1 join the counter set at its top end, so the existing bits
-keep their indices and their register names.
+``rat_quota_balance`` (instance ``u_quota_balance``) sits between the core's base copy of the quota pair and the
+free list. It holds the lend, its borrower, the previous lend, the hold and the quota sum in flops, and computes
+the next effective pair from the lender's occupancy and groups in flight. The effective pair itself is held in
+the release's quota copy flops (``quota``), which the free list's own compare already reads, so that compare is
+the release's logic unchanged. Their clock gate opens in every cycle in which E can change, and the base pair
+moves to new flops beside the handshake. A lend never passes 511 - Q of its borrower, so that E fits the nine
+bits of a quota copy field. The pair check stands in the free list with the same depth as the own compare, so the
+late R2 destination count still passes only the final comparator.
+
+The pair check joins the ready flops' and the quota stall flops' next-state logic through instanced kit AND2 and
+OR2 cells, and the new APB registers join the response registers the same way. Synthesis cannot merge logic
+across a kit cell, so the release's next-state logic stays whole ahead of these cells and the ECO's cone step
+finds it in the release. BALANCE joins the quota word as its top bit, and EFFECTIVE0 and EFFECTIVE1 join the
+counter set at its top end, so the existing bits keep their indices and their register names.
 
 =========================================  ==========  =========================================================
 Registers                                  Flops       Clock
 =========================================  ==========  =========================================================
-``u_quota_balance`` (lend, borrower,       60          core_clk, ungated: a new clock gate would need a branch
-previous lend, hold), ``effective``,                   of the released tree
-``quota_total``
-``balance_enable``, ``quota_changed``,     4           core_clk (the first two on the quota copy's gate),
-``quota_captured``, ``quota_data[18]``                 apb_pclk (``quota_data[18]``, on the quota data's gate)
+``u_quota_balance`` (lend, borrower,       30          core_clk, ungated: a new clock gate would need a branch
+previous lend, hold), ``quota_total``                  of the released tree
+``quota_base``, ``balance_enable``,        20          core_clk, ungated with the capture as load enable
+``quota_changed``
+``quota_captured``, ``quota_data[18]``     2           core_clk, and apb_pclk on the quota data's gate
 ``u_apb_regs.balance_register``            1           apb_pclk, ungated with a load enable
-``counter_data[27..46]``,                  40          the counter handshake's existing gates
-``counter_copy[27..46]``
+``counter_data[27..44]``,                  36          the counter handshake's existing gates
+``counter_copy[27..44]``
 =========================================  ==========  =========================================================
 
 We judged the admission path with the pair check before the ECO by running the patched RTL through the frozen

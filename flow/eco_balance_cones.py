@@ -596,6 +596,10 @@ def prove(release, patched, pairs, work, name):
         raise Failure(f"the proof did not cover every cone, see {work}/{name}.log")
     if int(summary.group(3)) != len(unproven):
         raise Failure(f"unproven cones not all named, see {work}/{name}.log")
+
+    # equiv_simple leaves some equal cones unproven when it has many at once, so each is tried again alone
+    if len(pairs) > 1:
+        unproven = {index for index in unproven if prove(release, patched, [pairs[index]], work, f"{name}_{index}")}
     return unproven
 
 
