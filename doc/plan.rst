@@ -724,7 +724,10 @@ previous lend, hold), ``quota_total``                  of the released tree
 
 We judged the admission path with the pair check before the ECO by running the patched RTL through the frozen
 flow to placement in a folder of its own (run eco_balance_trial): the ready flops kept +40.9 ps of setup at SS
-against +53.0 ps in release 1.1, above the 30 ps placement margin, so the compare needed no rearranging.
+against +53.0 ps in release 1.1, above the 30 ps placement margin, so the compare needed no rearranging. With
+the patch reshaped, the ECO's own placement (run eco_balance_k) reads the ready and quota stall flops at +28 ps
+or more by placement estimates. Its worst paths are the new E logic into the quota copy flops, at -15.5 ps,
+since the spread runs that logic across the die.
 
 ECO stage
 ~~~~~~~~~

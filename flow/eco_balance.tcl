@@ -410,12 +410,15 @@ for {set round 0} {$round < 3} {incr round} {
 
 
 # Spread of the new cells
-# Packed at the centre of their pins, the new cells filled every free site
-# around x = 80 to 120 um, y = 60 to 90 um, up to 82% against the release's
-# 45 to 55%. Routed that way, the router still had 11,844 markers there after
-# four passes (run eco_balance_f), mostly M2 end-of-line and shorts. Global
-# placement with every release cell locked spreads them to 50 to 57%. A
-# target density of 0.70 or 0.80 gave the same placement.
+# Packed at the centre of their pins, the new cells filled up to 82% of the
+# squares next to the admission flops, and the router stalled there (runs
+# eco_balance_f and eco_balance_i). Incremental global placement with every
+# release cell locked starts them at the core's centre and spreads them over
+# the free space of the whole die at its own target density (design review,
+# row B46). Spread that way, the router still stalled in the map read
+# squares, which carry about 2,000 release pins each against 1,500 to 1,800
+# elsewhere (run eco_balance_k), so those squares are closed to the new cells
+# while they spread.
 set spread_locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $placed_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
@@ -423,11 +426,38 @@ foreach inst [$block getInsts] {
     lappend spread_locked $inst
 }
 
+set spread_pin_limit 1850
+set square [expr {10 * $units}]
+set square_pins {}
+foreach inst [$block getInsts] {
+    if {[dict exists $placed_new $inst] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set key [list [expr {$x / $square}] [expr {$y / $square}]]
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            incr pins
+        }
+    }
+    dict incr square_pins $key $pins
+}
+set closed {}
+dict for {key pins} $square_pins {
+    if {$pins < $spread_pin_limit} continue
+    lassign $key i j
+    lappend closed [odb::dbBlockage_create $block [expr {$i * $square}] [expr {$j * $square}] \
+        [expr {($i + 1) * $square}] [expr {($j + 1) * $square}]]
+}
+puts "eco_balance: [llength $closed] squares of $spread_pin_limit release pins or more closed to the new cells"
+
 # Incremental placement works only on cells that are not placed yet.
 foreach inst $new_insts {
     $inst setPlacementStatus NONE
 }
 global_placement -incremental -skip_io -routability_driven -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+foreach blockage $closed {
+    odb::dbBlockage_destroy $blockage
+}
 foreach inst $spread_locked {
     $inst setPlacementStatus PLACED
 }

@@ -324,6 +324,82 @@ release's paths as they were, and the first twelve passes of run j took 68 minut
 patched RTL would route, as run eco_balance_trial's placement suggests, but it is not an ECO on the released
 database.
 
+The reshaped patch
+------------------
+
+This session took the first next step. The patch now puts E in the release's own quota copy flops, which the
+release's admission compare already reads, and moves Q to new flops. The pair check and the new APB registers
+join the release's next-state logic of the ready flops, the quota stall flops and the response registers through
+instanced kit AND2 and OR2 cells, which ABC cannot merge into the release's logic. The release's next-state
+function then stands whole on a net ahead of each cell, and the cone step finds it in the release. A lend is
+capped at 511 - Q of its borrower so that E fits nine bits (design review, section "Review of the reshaped
+patch").
+
+The first synthesis of the reshaped patch still copied 2,270 gates. Its proof log showed why: equiv_simple left
+38 of 618 candidate nets unproven when it had them all at once, among them both ready flops' next-state nets,
+and 9 of those 38 proved at once on their own. The cone step now proves each leftover again alone. With that,
+and after the E logic was rearranged for timing (both sums of the lender's need taken in one expression each, so
+that no subtraction waits for the need), the cone step reads::
+
+    registers: release 5535, patched 5624, new 89, removed 0
+    endpoints changed 33, new clock gates 0
+    cone nets found in the release: 1249 (460 of 485 by proof)
+    cone gates copied 1526 of 4961, nets at the cone's edge 327, 118 of them release nets
+
+against 2,110 gates and 1,126 edge nets before. The patched synthesis is now 1,477 cells above the release's
+(41,630 against 40,153), so the copy is no longer much larger than the change itself.
+
+The first placement of the reshaped patch tied the quota copy's clock gate on. The stage read -127.6 ps at
+the quota copy flops, while a fresh timing session on the same database read them as unconstrained, since a gate
+with a constant enable passes no clock in timing. The gate now opens on a condition taken from flops alone
+(review row B56).
+
+We then judged three placements of the same plan at global routing with the release wires kept (scratch
+probes, 6 to 8 threads each), and picked the one that routes:
+
+=====================================  =====================  =====================  =====================
+Figure                                 spread over the die    at the pins' centres   nearest square with
+                                       (the stage as          (legalized only)       room (pin limit 1,850,
+                                       committed)                                    fill 62%)
+=====================================  =====================  =====================  =====================
+Cells added, of them repair            2,380, 765             1,743, 128             1,876, 261
+Release cells resized, moved           53, 15                 42, 5                  75, 13
+Nets to route again                    2,759                  2,074                  2,249
+Setup at SS, hold at FF (estimates)    -15.5 ps, +0.8 ps      +13.4 ps, +5.2 ps      -1.2 ps, +5.2 ps
+Global-route overflow, kept wires      607 gcells             2,557 gcells           1,227 gcells
+Largest rise of a 10 um square's fill  +6.5 points (53.4%)    +35.4 points (81.2%)   +28.1 points (54.3%)
+=====================================  =====================  =====================  =====================
+
+Overflow among the kept wires follows the number of new cells in a square. Spread over the die, about 40 new
+cells stand in each square and 607 gcells overflow, mostly in the map read squares at x = 70 to 100 um. Packed at
+their pins, up to 280 stand in one square at x = 110 um and 2,557 overflow. Kept out of the squares with the most
+release pins and filled to 62% (our own trial of a bin placement, not committed), the cells gather at about 100
+a square south of the map tables and 1,227 overflow. The spread costs setup by estimates, since the E logic then
+runs across the die (-927.6 ps before repair, against -170.5 ps at the pins' centres), but it is the only
+placement of the three whose overflow is below that of run j's, so run eco_balance_k routes it.
+
+Run eco_balance_k (make, 8 threads to placement and 12 for routing, commit 9baa159) routed the 2,840 changed nets
+among the kept wires of 46,732 release nets::
+
+    eco_balance_route: 610 overflowed gcells after global routing at M2 0.4 M3 0.3 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+    Number of violations = 31426, 10952, 10297, 4728, 3110, 2288, 1666, 1393, 1119, 956, 768, 715, 692, 635
+
+The first ten passes took three to five minutes each, with three times fewer markers than run j at every pass.
+From the eleventh pass on, the passes took ten minutes and more with the machine's load below 2, and the markers
+sat where run j's did: 394 of the 768 after the tenth pass in the two squares at x = 80 um, y = 70 to 90 um, 343
+on M2, and only 76 naming a new net. The new cells there were no denser than anywhere else (37 and 38 in those
+two squares, about 40 a square over the die), but those squares already carry about 2,000 release pins each,
+the most on the die, against 1,500 to 1,800 near the admission flops. Any new pin there makes the router move
+release wires, and those wires have nowhere to go.
+
+So while run k was routing we tried the spread with those squares closed to the new cells: a placement
+blockage over each 10 um square of 1,850 release pins or more (19 squares, all in the map read region at x = 50
+to 120 um, y = 70 to 100 um, but one at x = 110 um, y = 10 um) for the incremental placement only. Global routing
+among the kept wires then overflowed 122 gcells, none of them in the map read squares, against 607. The cost is
+setup by estimates, -76.0 ps against -15.5 ps, since more of the E logic runs round the closed squares. We
+stopped run k after its fourteenth pass (635 markers, 15 minutes a pass) and put the closed squares into the
+stage.
+
 Not checked: no ECO run produced a final database, so signoff's layout, timing, power, DRC and LVS checks, the
 [frozen] check (and the exceptions that scripts/eco_frozen_except.py would write), the scan shift simulation
 and the four-state check on the ECO netlist were not run at the ECO level. The function checks of the level
