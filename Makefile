@@ -475,6 +475,11 @@ eco-balance-selftest: $(B)/final.odb $(B)/synth.v
 # The stage must stop on a plan with one cone gate left out, whose loads are
 # then open.
 ECO_CASE := build/eco_balance_selftest/case
+# The cone step's proof on two pairs that differ, one feeding the other's cone, must prove neither
+.PHONY: eco-balance-cones-case
+eco-balance-cones-case:
+	python3 tests/cases/cones_proof.py
+
 eco-balance-case: $(B)/final.odb $(B)/synth.v
 	@mkdir -p $(ECO_CASE)/logs $(ECO_CASE)/reports
 	$(call ECO_SELFTEST_CONES,$(ECO_CASE)) $(ECO_CASE)/full_plan.txt

@@ -655,3 +655,71 @@ B56 was found by us while reading the first placement's timing, before the revie
 the bench's ``clear_lend`` step can land both of its BALANCE writes in one handshake round, in which case the
 lend is rightly kept. The model accepts either outcome, so no false failure follows, but a case that relies on
 it may start with a lend. We left it as it is.
+
+Review of the cone proof and of the closed squares
+--------------------------------------------------
+
+The tenth change made the cone step prove its leftovers one at a time, and closed the squares with the most
+release pins to the new cells while they spread. A reader with no part in either read both against run
+eco_balance_l's logs and databases, reran the cone step on run l's netlists in a scratch folder (it gave run l's
+plan byte for byte), built small proof cases, and counted cells and slews per square on copies of run l's
+databases. No stage was run in the main build for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B57
+     - The batch proof could pass a pair that differs. Yosys's ``equiv_make`` rewired every reader of a net that
+       was also another pair's output to that pair's check, so a cone was proved over the other pairs' results.
+       With release r1 = a & b, y = r1 | c against patched r1 = a | b, y = r1 | c, the pair on ``y`` came out
+       proven. On run l two net pairs were proven this way that a SAT run tells apart, neither at a cone's edge,
+       so run l's plan did not change. The same rewiring, not the batch size, had left the equal cones unproven,
+       so the retry of the change was built on a wrong reason.
+     - high
+     - Each output of the proof module now has a cell of its own, and the retry is gone. On run l's batch this
+       proves exactly the 458 pairs that prove one at a time.
+     - ``make eco-balance-cones-case`` (the case above must prove neither pair; it left pair ``y`` proven with
+       the previous cone step), in CI
+   * - B58
+     - New cells whose pins centre on a closed square were pushed out by up to 34 um, and after routing the eleven
+       worst slews of the first ECO round were all on nets that reach one of them. Placement estimates showed no
+       slew, so the stage's repair could not act.
+     - medium
+     - Such cells now stay at the centres of their pins while the rest spread.
+     - run eco_balance_m's extracted slew
+   * - B59
+     - Spread over the die, the new counter flops pulled their gated clock's leaves over some 90 by 37 um, and 36
+       clock pins slewed at 483 to 626 ps after routing. Repair does not work on clock nets, and the ECO rounds
+       fail only when slew gets worse, so this would have reached signoff.
+     - high
+     - New flops now stay at the centres of their pins while the cells spread, so they take a clock leaf and, with
+       the chain rule of this change, a chain neighbour of their own leaf near their logic.
+     - run eco_balance_m's extracted slew and hold
+   * - B60
+     - The 1,850-pin threshold is a fixed count that falls between the nineteenth square (1,873) and the
+       twentieth (1,842) of this release on a 10 um grid.
+     - low
+     - Left. The stage prints how many squares it closed.
+     - the placement stage's log
+   * - B61
+     - The spread's comment calls every closed square a map read square, though one lies at x = 110 um, y = 10 um,
+       and the placer ran at 0.0992 whatever density the stage asked for.
+     - low
+     - The comment is corrected.
+     - a read of the placement stage
+   * - B62
+     - The route stage's report said "router markers 0 after 20 passes" where the router had stopped at 0 after
+       10.
+     - low
+     - The report now says "after at most 20 passes".
+     - the route stage's report
+
+Beside these rows we changed the chain rule ourselves: a new flop now joins its chain after a flop on its own
+clock leaf wherever one exists, since run l's new counter flops, spliced after their nearest flop on another
+leaf, missed hold on their scan inputs by up to 125 ps once extracted.

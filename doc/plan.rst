@@ -740,7 +740,9 @@ pins, registers and any release net proven to compute the same function. The sta
 registers at their new cones, gives each new flop the clock leaf of its nearest register on the same clock or
 clock gate, sweeps the gates left without loads, and splices each new flop into the nearest chain of its clock.
 New cells are spread by incremental global placement with every release cell locked. That placer starts
-them at the core's centre and spreads them over the free space of the whole die (design review, row B46).
+them at the core's centre and spreads them over the free space of the whole die (design review, row B46), with
+every 10 um square whose release cells carry 1,850 signal pins or more closed to them, since the router stalls
+there.
 Repair then touches only new cells and the release cells on changed nets, once before legalization and once
 after it, at the placement margin. A second make stage routes only the nets whose pins changed, and every other
 release net keeps its wires and guides unless the detailed router has to move it. M4 to M7 route at half the
@@ -754,11 +756,10 @@ release's, and a fifth more for repair buffers gives at most 1,000 cells added. 
 half nets that were not there before or changed their pins, so at most 1,500 nets are routed again. Only new and
 resized cells move, so no release cell moves. These stand as goals in the ECO level's configuration.
 
-The stage does not reach them. Synthesis maps the admission logic of the ready flops afresh around the pair
-check, so their cones share few nets with the release, and the cone step copies 2,110 gates. Feeding the compare
-from the release's own register names cut that only to 1,921 in a trial. Routed among the release's kept wires,
-the new nets never converged, so the stage now routes every signal net but the clock network again, which misses
-the target on nets by design (48,213). With the new cells spread, the design routed to 153 markers (run
-eco_balance_g), but the release's map read paths then read up to 294 ps short of setup, and the release's first
-ECO round did not converge on it. The run record "Rebalancing ECO on the released database"
-gives each run and what we would try next.
+The stage does not reach them. The reshaped patch keeps the release's admission logic whole, and the cone step
+copies 1,526 gates, but the patched synthesis itself is 1,477 cells above the release's, since the E logic is
+summed in parallel for timing, and repair adds several hundred more. With the squares of most release pins closed
+to the new cells, the changed nets route among the kept release wires to 0 markers (run eco_balance_l), while
+the new logic, spread over the rest of the die and clocked from whatever leaf lies nearest, misses setup by
+689 ps once extracted. The run record "Rebalancing ECO on the released database" gives each run and what we would
+try next.

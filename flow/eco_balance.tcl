@@ -450,9 +450,28 @@ dict for {key pins} $square_pins {
 }
 puts "eco_balance: [llength $closed] squares of $spread_pin_limit release pins or more closed to the new cells"
 
+# New flops stay at the centres of their pins, so that they find a clock leaf
+# and a chain neighbour of their own clock near their logic: spread, the new
+# counter flops pulled their gated clock's leaves over 90 um and their clock
+# pins slewed up to 626 ps (run eco_balance_l). New cells whose pins centre on a
+# closed square stay there too, since pushed out they drove the worst slews.
 # Incremental placement works only on cells that are not placed yet.
+set anchored {}
+foreach inst [concat [dict values $new_flops] [dict values $new_icgs]] {
+    dict set anchored $inst 1
+}
+foreach inst $new_cells {
+    lassign [$inst getLocation] x y
+    set key [list [expr {$x / $square}] [expr {$y / $square}]]
+    if {[dict exists $square_pins $key] && [dict get $square_pins $key] >= $spread_pin_limit} {
+        dict set anchored $inst 1
+    }
+}
+puts "eco_balance: [dict size $anchored] new cells kept at the centres of their pins"
 foreach inst $new_insts {
-    $inst setPlacementStatus NONE
+    if {![dict exists $anchored $inst]} {
+        $inst setPlacementStatus NONE
+    }
 }
 global_placement -incremental -skip_io -routability_driven -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 foreach blockage $closed {
@@ -642,15 +661,23 @@ foreach entry $plan_flops {
             set shortest [llength $names]
         }
     }
+    # A flop on the new flop's own clock leaf goes first, since a hop between
+    # leaves of different latency missed hold by up to 125 ps once extracted
+    # (run eco_balance_l).
+    set clock_net [[$inst findITerm CLK] getNet]
     set best ""
+    set best_shared 0
     dict for {chain names} $chains {
         if {[dict get $chain_clocks $chain] ne $domain} continue
         if {$domain eq "core_clk" && [llength $names] + 1 > $chain_balance * $shortest} continue
         for {set index 0} {$index < [llength $names]} {incr index} {
-            set length [distance $inst [find_inst [lindex $names $index]]]
-            if {$best eq "" || $length < $best_length} {
+            set other [find_inst [lindex $names $index]]
+            set shared [expr {[[$other findITerm CLK] getNet] eq $clock_net}]
+            set length [distance $inst $other]
+            if {$best eq "" || $shared > $best_shared || ($shared == $best_shared && $length < $best_length)} {
                 set best [list $chain $index]
                 set best_length $length
+                set best_shared $shared
             }
         }
     }

@@ -569,7 +569,10 @@ def prove(release, patched, pairs, work, name):
         outputs = []
         for index, pair in enumerate(pairs):
             outputs.append(f"endpoint_{index}")
-            lines.append(f"  assign endpoint_{index} = {names[pair[side]]};")
+            # Each output gets a cell of its own. With a bare wire, equiv_make rewires the readers of a net that
+            # is also another pair's output to that pair's check, and a cone is then proved over the other
+            # pairs' results instead of its logic, which both passed pairs that differ and left equal ones open.
+            lines.append(f"  assign endpoint_{index} = ~(~{names[pair[side]]});")
         modules.append((label, lines, outputs))
     with open(os.path.join(work, f"{name}.v"), "w") as handle:
         for label, lines, outputs in modules:
@@ -596,10 +599,6 @@ def prove(release, patched, pairs, work, name):
         raise Failure(f"the proof did not cover every cone, see {work}/{name}.log")
     if int(summary.group(3)) != len(unproven):
         raise Failure(f"unproven cones not all named, see {work}/{name}.log")
-
-    # equiv_simple leaves some equal cones unproven when it has many at once, so each is tried again alone
-    if len(pairs) > 1:
-        unproven = {index for index in unproven if prove(release, patched, [pairs[index]], work, f"{name}_{index}")}
     return unproven
 
 

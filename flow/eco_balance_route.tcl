@@ -153,7 +153,7 @@ puts $report "nets_changed $changed"
 puts $report "nets_rerouted [expr {$changed + [dict size $unreachable]}]"
 puts $report "nets that kept their wires $kept"
 puts $report "overflowed gcells $overflow at $eco_adjustments, at most $overflow_tracks tracks over"
-puts $report "router markers $markers after $route_passes passes, $attempt attempts,\
+puts $report "router markers $markers after at most $route_passes passes, $attempt attempts,\
     [dict size $unreachable] nets for pins without access"
 puts $report ""
 foreach {name seconds} $step_times {

@@ -2,10 +2,11 @@ Rebalancing ECO on the released database
 ========================================
 
 The ECO stage (``make eco-balance``, flow/eco_balance_cones.py and flow/eco_balance.tcl) takes the release 1.1
-final database that make rebuilt, copies in the patched logic and routes the changed nets. Ten runs got as far
-as detailed routing, one of them produced a routed database (run eco_balance_g, with every net routed again), and
-none produced a final one. Release 1.2 is therefore not built yet, and release
-1.1 stays the signed-off hand-off. This record gives what each run did, what stopped it, and what we would change.
+final database that make rebuilt, copies in the patched logic and routes the changed nets. Twelve runs got as
+far as detailed routing, and two produced a routed database: run eco_balance_g with every net routed again, and
+run eco_balance_l with only the changed nets routed among the release's kept wires. None produced a final one.
+Release 1.2 is therefore not built yet, and release 1.1 stays the signed-off hand-off. This record gives what
+each run did, what stopped it, and what we would change.
 
 The patch and its cones
 -----------------------
@@ -400,10 +401,77 @@ setup by estimates, -76.0 ps against -15.5 ps, since more of the E logic runs ro
 stopped run k after its fourteenth pass (635 markers, 15 minutes a pass) and put the closed squares into the
 stage.
 
+Run eco_balance_l (make, 8 threads to placement and 12 after it, commit 9339b83) is run k with the squares of
+1,850 release pins or more closed while the new cells spread. Placement repeated the probe's figures exactly,
+and routing was the first of any ECO run among the kept wires to converge::
+
+    eco_balance: 2379 cells added, 59 removed, 70 resized, 14 moved, 2794 nets to route again
+    eco_balance: setup -76.0 ps at SS, hold 4.6 ps at FF after placement
+    eco_balance_route: 2875 changed nets, 46696 nets keep their wires
+    eco_balance_route: 124 overflowed gcells after global routing ..., at most 1 tracks over
+    Number of violations = 22944, 4678, 3948, 538, 110, 25, 15, 14, 14, 0
+
+The ten passes took 16 minutes at 12 threads. (The stage's report says "router markers 0 after 20 passes",
+since it gives the passes it allowed rather than those the router ran.) We extracted the routed database in a
+scratch session and read it with both corners loaded, as the release's ECO rounds do::
+
+    timing: setup SS -689.2 ps, hold FF -125.3 ps, slew violators 175
+    quota[10]$_SDFF_PP1_/D                       1389.0 2078.2 -689.2 (VIOLATED)
+    u_apb_regs.counter_copy[36]$_SDFF_PP0_/SI     389.8  264.5 -125.3 (VIOLATED, hold)
+    u_apb_regs.counter_data[44]$_DFF_P_/SI        416.4  312.4 -104.0 (VIOLATED, hold)
+    u_rename.r2_table_tag[16]$_DFF_P_/D          1412.6 1401.8   10.8 (MET)
+    flush_snap_id[1]$_DFF_P_/D (hold, FF)         254.8  267.5   12.7 (MET)
+
+The release's own paths came through: the map read path that run g had taken to -293.8 ps is met, and the input
+hold path of ``bru_flush_snap_id[1]`` keeps the +12.7 ps that our extraction reads on the release's database.
+Everything that fails is new logic, for three causes that the worst paths show.
+
+* The E logic into the quota copy flops runs across the die. Its worst path starts at ``u_quota_balance.lend[0]``
+  and passes 25 cells, among them an AND2x6 into 39.1 fF (198 ps) and an OR3 whose output slews at 221 ps, so
+  wires cost some 600 ps that the placement estimate (-76.0 ps) did not show.
+* The new flops take the clock leaf of their nearest release register on the same clock, wherever the spread put
+  them. ``lend[0]`` is clocked at 390.8 ps against 281.3 ps at the quota copy flops, so the path loses 110 ps to
+  skew before its first gate.
+* The new counter flops joined the nearest scan chain hop, next to registers whose clock arrives earlier than their
+  own gate's, and their scan inputs miss hold by up to 125 ps once the clock wires are extracted, against +4.6 ps
+  by placement estimates.
+
+We then let make run the release's first ECO round on it. Its repair moved setup only from -687.5 to -651.6 ps,
+fixed hold with 372 buffers, and added 399 cells in all, and its router then went 18,062, 5,891, 5,220, 4,302,
+4,108, 4,041, 3,997, 3,986, 3,976, 3,972, 3,967 and 3,967 markers in twelve passes, so we stopped it. The round
+writes no marker list before its end, so we do not know where those markers were, but 372 hold buffers at the
+counter flops, beside the closed squares, are the likely cause.
+
+=====================================  ==================  ===================  ===================  ===================
+Figure                                 release 1.1         eco_balance_j        eco_balance_k        eco_balance_l
+=====================================  ==================  ===================  ===================  ===================
+Patch                                                      first form           reshaped             reshaped
+Placement of the new cells                                 spread over the die  spread over the die  spread, 19 squares
+                                                                                                     closed
+Cone gates copied                                          2,110                1,526                1,526
+Cells added, release cells moved       (46,123 placed)     3,234, 56            2,380, 15            2,379, 14
+Nets routed again                                          4,627                2,840                2,875
+Setup at SS, placement estimates       +40.1 ps (signoff)  -20.0 ps             -15.5 ps             -76.0 ps
+Setup at SS, extracted                 +4.3 ps (ours)      -964.2 ps (13 p.)    not read             -689.2 ps
+Hold at FF, extracted                  +4.0 ps (ours)      -233.5 ps (13 p.)    not read             -125.3 ps
+Slew violators, extracted              0 (signoff)         486                  not read             175
+Global-route overflow                  0                   1,943 gcells         610 gcells           124 gcells
+Router markers                         0                   1,381 after 15       635 after 14         0 after 10
+=====================================  ==================  ===================  ===================  ===================
+
+What we would try next, in order. Clock each new flop from a leaf whose latency matches the registers it talks
+to, and splice each new counter flop into the chain next to a register of its own clock gate. Place the E logic
+in a compact group near the quota copy flops and the free list's counters, east of the closed squares, where
+the release's pins are fewest, rather than spread over the die: our bin trials show that a fill limit alone
+packs too many cells in a square, so the group needs both a fill limit and the closed squares. Then the
+release's rounds have little to repair and little to route.
+
 Not checked: no ECO run produced a final database, so signoff's layout, timing, power, DRC and LVS checks, the
 [frozen] check (and the exceptions that scripts/eco_frozen_except.py would write), the scan shift simulation
-and the four-state check on the ECO netlist were not run at the ECO level. The function checks of the level
-(lock, design, bench, coverage, mutants) and its early check on the synthesized netlist pass in CI.
+and the four-state check on the ECO netlist were not run at the ECO level. On the reshaped patch (commit 9baa159)
+the function checks of the level (``signoff run signoff/olkhon_rat_balance.toml --only
+lock,design,bench,coverage,mutants``), its early check on the synthesized netlist and the four-state check of
+the patched RTL passed in our own runs, with the one known mutant survivor of the history log's SRAM read.
 
 ``make eco-balance-case`` ran on the split placement stage at commit d279dbc, and the stage stopped as it must on
 a plan with one cone gate left out (``eco_balance: 1 new open inputs: eco_balance_net_n1``). ``make

@@ -36,3 +36,4 @@ eco_balance_i,0d4b5df,eco_detail_route,olkhon_rat_balance,31.3,,5.2,977,6822,,,,
 eco_balance_j,0d4b5df,eco_detail_route,olkhon_rat_balance,-20.0,,-6.9,1943,1381,,,,run eco_balance_h again to the end: run g's placement; 4627 changed nets routed with every other release wire kept; router 50953 to 1381 in 15 of 20 passes at 12 threads with passes growing from 4 to 23 minutes; 1300 of the last markers between release nets in the map read squares; stopped at the session's end; extracted timing of its 12-pass copy in the run record
 eco_balance_k_probes,9baa159,eco_global_route,olkhon_rat_balance,13.4,,5.2,2557,,,,,scratch probes on the reshaped patch (1526 cone gates): cells at their pins' centres and legalized 1743 added with +13.4/+5.2 ps and 2557 gcells over among kept wires; nearest square with room (pin limit 1850; fill 62%) 1876 added with -1.2/+5.2 ps and 1227 over; spread with the 19 squares of 1850 release pins or more closed 2379 added with -76.0/+4.6 ps and 122 over
 eco_balance_k,9baa159,eco_detail_route,olkhon_rat_balance,-15.5,,0.8,610,635,,,,reshaped patch; new cells spread over the die; 2380 cells added; 15 moved; 2840 changed nets routed with release wires kept; router 31426 to 635 in 14 of 20 passes at 12 threads with passes growing from 3 to 15 minutes; markers in the map read squares; stopped
+eco_balance_l,9339b83,eco_detail_route,olkhon_rat_balance,-689.2,,-125.3,124,0,,,,reshaped patch; new cells spread with the 19 squares of 1850 release pins or more closed; 2379 cells added; 14 moved; 2875 changed nets routed among kept release wires to 0 markers in 10 passes (981 s at 12 threads); extracted setup -689.2 ps on the E logic into the quota copy flops and hold -125.3 ps on new counter flops' scan inputs; release map read path +10.8 ps; first release ECO round repaired setup only to -651.6 ps with 372 hold buffers and its router stalled at 3967 markers; stopped

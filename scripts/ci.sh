@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: bench, coverage and mutants in signoff at both levels, the flow through placement
 # and scan stitching with its own checks, signoff's early check at both levels, the floorplan, chain and shift
-# checks and the four-state simulation.
+# checks, the four-state simulation and the ECO cone proof's case.
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -57,6 +57,8 @@ make early-balance > "$log/early_balance.log" 2>&1
 record early_balance $?
 make xcheck-balance > "$log/xcheck_balance.log" 2>&1
 record xcheck_balance $?
+make eco-balance-cones-case > "$log/eco_balance_cones_case.log" 2>&1
+record eco_balance_cones_case $?
 
 wait $function_job
 record signoff_function $?

@@ -21,7 +21,7 @@ A release is marked by its commit and a row in runs/releases.csv.
 |---|---|---|---|
 | 1.0 | 5f6d264 | rename, checkpoints, quotas set over APB | SIGNOFF OPEN with two items pending (run closure_full) |
 | 1.1 | 70aad7b | the same | signed off: SIGNOFF PASS with 28 checks (runs closure_second and release_clean), 29 with the lock of both levels (run release_rebuild) |
-| 1.2 | not built | dynamic quota rebalancing added as a functional ECO | not signed off: no final database; routing only the changed nets stalled at 1,381 router markers (run eco_balance_j), and routing every net detoured the release's own paths (run eco_balance_g) |
+| 1.2 | not built | dynamic quota rebalancing added as a functional ECO | not signed off: no final database; the changed nets now route among the release's kept wires to 0 markers (run eco_balance_l), but the new logic reads -689.2 ps of setup once extracted and the release's first ECO round did not converge on it |
 
 Release 1.1 is the hand-off. Release 1.2 is work in progress, and the next section says where it stands.
 
@@ -37,40 +37,40 @@ model and bench changes are eco/balance.patch, which make applies to a copy unde
 ECO level has its own sign-off configuration, signoff/olkhon_rat_balance.toml, with the same locked limits, a
 `[frozen]` table and its own targets.
 
-What passes on the ECO level, from CI and from `signoff run signoff/olkhon_rat_balance.toml --only
-lock,design,bench,coverage,mutants` at commit dcd5f05, and again in CI at commit 333c42c (17 of 17 passed in 18
-minutes with an empty HOME):
+What passes on the ECO level, from `signoff run signoff/olkhon_rat_balance.toml --only
+lock,design,bench,coverage,mutants` on the reshaped patch at commit 9baa159, as CI runs it:
 
 | Check | Result |
 |---|---|
 | Bench, twelve runs with the rebalancing on | pass; 4.00 uops per cycle sustained with the lend at 0 and at its largest; flush latency 6 (limit 6) in both |
 | Borrower's rate, thread 0 quota-limited with thread 1 idle | 2.42 uops per cycle with the rebalancing on, 1.25 with it off |
 | Review rows B12 to B20 (design review, "Review of the rebalancing ECO") | each has its bench case, and the restore rule's case fails on the RTL without it |
+| The lend's cap at 511 - Q of the borrower (review row B51) | `balance` reads E = (511, 20) with the pair (20, 511), and fails on the RTL without the cap |
 | Line and branch coverage | pass (at least 90%) |
 | Mutants | pass; one survivor, a stray log SRAM read that no port shows, caught by the project's SRAM probe in `make bench` |
 | `signoff run --early` on the ECO level's synthesized netlist, four-state check of the patched RTL | pass |
-| Admission timing with the pair check, patched RTL placed in a folder of its own | ready flops +40.9 ps at SS against +53.0 ps in release 1.1 (run eco_balance_trial) |
+| Admission timing with the pair check, in the ECO's placement | ready and quota stall flops +28 ps or more at SS by placement estimates (run eco_balance_k) |
 
-What does not yet: release 1.2 has no final database. The cone step copies 2,110 patched gates into the
-released database, against a few hundred planned, because synthesis maps the admission logic afresh around the
-pair check. The ECO is two make stages. The placement stage copies the cones, sweeps, stitches the new flops,
-spreads the new cells by global placement with every release cell locked and repairs before and after
-legalization. The routing stage routes only the nets whose pins changed, with every other release net keeping its
-wires, and the release's own two ECO rounds, final stage and GDS stage then run unchanged in the ECO's build
-folder. Routing every signal net again (run eco_balance_g) converged to 153 markers, but it detoured release nets,
-and the release's map read paths came out 294 ps short of setup. With the release wires kept, run eco_balance_j
-(12 threads, commit 0d4b5df) left the release's timing in place but routed the 4,627 changed nets only to 1,381
-markers in 15 of 20 passes, each pass by then taking over 15 minutes, so we stopped it. Its database after 13 passes, extracted in a scratch
-session, read setup -964.2 ps at SS on the new admission logic into `ready_state[0]` and hold -233.5 ps at FF on
-APB counter paths, with 486 slew violators, because the new nets that the spread placement made long detour
-round the kept wires. Spreading the new
-cells from the centres of their pins instead (run eco_balance_i) kept setup at +31.3 ps by placement estimates,
-but packed them into three squares where the router stalled. The rounds, the final stage and signoff have therefore
-not run, so the ECO level's layout, timing, power, DRC, LVS and `[frozen]` checks, its views and its own scripts
-stand in signoff/pending with that cause. The ECO's own targets (at most 1,000 cells added, no release cell moved,
-at most 1,500 nets routed again) are missed in every run: the best are 2,351 cells added (run eco_balance_e), 30
-release cells moved (run eco_balance_i) and 3,432 nets routed again (run eco_balance_b), and run eco_balance_j
-adds 3,234, moves 56 and routes 4,627 (run record "Rebalancing ECO on the released database").
+What does not yet: release 1.2 has no final database. The ECO is two make stages. The placement stage copies the
+changed cones into the released database, sweeps, stitches the new flops, spreads the new cells by global
+placement with every release cell locked and with the 19 squares of most release pins (the map read region)
+closed to them, and repairs before and after legalization. The routing stage routes only the nets whose pins
+changed, with every other release net keeping its wires, and the release's own two ECO rounds, final stage and
+GDS stage then run unchanged in the ECO's build folder. This session reshaped the patch so that the release's
+admission logic is reused as it stands: the cone step now copies 1,526 gates, against 2,110 before. Run
+eco_balance_l (commit 9339b83) then routed the 2,875 changed nets to 0 router markers in 10 passes, the first
+ECO run among the kept wires to converge, and the release's own timing came through (the map read path that a
+full reroute had taken to -293.8 ps is met, and the input hold path of `bru_flush_snap_id[1]` keeps +12.7 ps).
+The new logic does not: extracted in a scratch session, the E logic into the quota copy flops reads -689.2 ps of
+setup at SS, since the spread runs it across the die and the new flops take clock leaves up to 110 ps late, and
+the new counter flops' scan inputs miss hold by up to 125 ps. The release's first ECO round repaired setup only
+to -651.6 ps and its router stalled at 3,967 markers, so we stopped it. The final stage and signoff have
+therefore not run, and the ECO level's layout, timing, power, DRC, LVS and `[frozen]` checks, its views and its
+own scripts stand in signoff/pending with that cause. The ECO's own targets (at most 1,000 cells added, no
+release cell moved, at most 1,500 nets routed again) are missed in every run: the best are 1,743 cells added (a
+probe with the cells at their pins' centres), 5 release cells moved (the same probe) and 2,074 nets routed again
+(the same probe), and run eco_balance_l adds 2,379, moves 14 and routes 2,875 (run record "Rebalancing ECO on the
+released database").
 
 ## Release 1.1
 
@@ -143,8 +143,9 @@ This runs, and counts, the checks that CI runs on every landing:
   which must fail;
 - `make xcheck`, a four-state Icarus run in which no control output may be unknown after reset, and the same run
   without a reset, which must fail;
-- for the ECO level, synthesis of the patched sources, `signoff run --early` on that netlist (`make early-balance`)
-  and the four-state run on the patched RTL (`make xcheck-balance`).
+- for the ECO level, synthesis of the patched sources, `signoff run --early` on that netlist (`make early-balance`),
+  the four-state run on the patched RTL (`make xcheck-balance`), and the ECO's cone proof on two pairs that
+  differ, one feeding the other's cone, which must prove neither (`make eco-balance-cones-case`).
 
 It took 18 minutes on a clean clone at commit 5e91123, with an empty HOME, beside other runs, and 20 minutes 22
 seconds at commit d279dbc beside a 12-thread routing run, which is over the 20 minutes it is held to. `make bench`
