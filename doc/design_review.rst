@@ -691,16 +691,19 @@ databases. No stage was run in the main build for the review.
        worst slews of the first ECO round were all on nets that reach one of them. Placement estimates showed no
        slew, so the stage's repair could not act.
      - medium
-     - Such cells now stay at the centres of their pins while the rest spread.
-     - run eco_balance_m's extracted slew
+     - Such cells now stay at the centres of their pins while the rest spread. Run eco_balance_m still read data
+       pins at up to 897 ps, so the row stays open.
+     - run eco_balance_m's extracted slew (299 violators, against 175 in run l)
    * - B59
      - Spread over the die, the new counter flops pulled their gated clock's leaves over some 90 by 37 um, and 36
        clock pins slewed at 483 to 626 ps after routing. Repair does not work on clock nets, and the ECO rounds
        fail only when slew gets worse, so this would have reached signoff.
      - high
-     - New flops now stay at the centres of their pins while the cells spread, so they take a clock leaf and, with
-       the chain rule of this change, a chain neighbour of their own leaf near their logic.
-     - run eco_balance_m's extracted slew and hold
+     - Tried and not yet fixed. New flops now stay at the centres of their pins while the cells spread, but the
+       new counter flops' centres lie 58 to 88 um from their gate's leaves, toward the APB read logic, and in run
+       eco_balance_m their clock pins slewed at up to 927 ps. A new flop on an existing clock gate has to stand
+       beside that gate's release flops, which the next run will try. The row stays open.
+     - run eco_balance_m's extracted slew
    * - B60
      - The 1,850-pin threshold is a fixed count that falls between the nineteenth square (1,873) and the
        twentieth (1,842) of this release on a 10 um grid.
@@ -711,7 +714,7 @@ databases. No stage was run in the main build for the review.
      - The spread's comment calls every closed square a map read square, though one lies at x = 110 um, y = 10 um,
        and the placer ran at 0.0992 whatever density the stage asked for.
      - low
-     - The comment is corrected.
+     - The comment is corrected after run eco_balance_m, so the stage runs again at the next make.
      - a read of the placement stage
    * - B62
      - The route stage's report said "router markers 0 after 20 passes" where the router had stopped at 0 after

@@ -742,7 +742,8 @@ clock gate, sweeps the gates left without loads, and splices each new flop into 
 New cells are spread by incremental global placement with every release cell locked. That placer starts
 them at the core's centre and spreads them over the free space of the whole die (design review, row B46), with
 every 10 um square whose release cells carry 1,850 signal pins or more closed to them, since the router stalls
-there.
+there. New flops, and new cells whose pins centre on a closed square, stay at the centres of their pins, and a
+new flop joins its chain after a flop of its own clock leaf.
 Repair then touches only new cells and the release cells on changed nets, once before legalization and once
 after it, at the placement margin. A second make stage routes only the nets whose pins changed, and every other
 release net keeps its wires and guides unless the detailed router has to move it. M4 to M7 route at half the
@@ -759,7 +760,7 @@ resized cells move, so no release cell moves. These stand as goals in the ECO le
 The stage does not reach them. The reshaped patch keeps the release's admission logic whole, and the cone step
 copies 1,526 gates, but the patched synthesis itself is 1,477 cells above the release's, since the E logic is
 summed in parallel for timing, and repair adds several hundred more. With the squares of most release pins closed
-to the new cells, the changed nets route among the kept release wires to 0 markers (run eco_balance_l), while
-the new logic, spread over the rest of the die and clocked from whatever leaf lies nearest, misses setup by
-689 ps once extracted. The run record "Rebalancing ECO on the released database" gives each run and what we would
+to the new cells, the changed nets route among the kept release wires to 0 markers (runs eco_balance_l and
+eco_balance_m), while the new logic, spread over the rest of the die, misses setup by 562 ps once extracted, and
+the new counter flops miss hold by 152 ps. The run record "Rebalancing ECO on the released database" gives each run and what we would
 try next.

@@ -414,11 +414,13 @@ for {set round 0} {$round < 3} {incr round} {
 # squares next to the admission flops, and the router stalled there (runs
 # eco_balance_f and eco_balance_i). Incremental global placement with every
 # release cell locked starts them at the core's centre and spreads them over
-# the free space of the whole die at its own target density (design review,
-# row B46). Spread that way, the router still stalled in the map read
-# squares, which carry about 2,000 release pins each against 1,500 to 1,800
-# elsewhere (run eco_balance_k), so those squares are closed to the new cells
-# while they spread.
+# the free space of the whole die at a target density of its own (0.0992,
+# whatever the stage asks; design review, row B46). Spread that way, the
+# router still stalled in the map read squares, which carry about 2,000
+# release pins each against 1,500 to 1,800 elsewhere (run eco_balance_k), so
+# every square of 1,850 release pins or more is closed to the new cells while
+# they spread. In this release that is the 18 map read squares and one square
+# at x = 110 um, y = 10 um.
 set spread_locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $placed_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue

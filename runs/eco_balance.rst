@@ -459,12 +459,54 @@ Global-route overflow                  0                   1,943 gcells         
 Router markers                         0                   1,381 after 15       635 after 14         0 after 10
 =====================================  ==================  ===================  ===================  ===================
 
-What we would try next, in order. Clock each new flop from a leaf whose latency matches the registers it talks
-to, and splice each new counter flop into the chain next to a register of its own clock gate. Place the E logic
+What we planned after run l, in order (run m below took the first two steps). Clock each new flop from a leaf
+whose latency matches the registers it talks to, and splice each new counter flop into the chain next to a
+register of its own clock gate. Place the E logic
 in a compact group near the quota copy flops and the free list's counters, east of the closed squares, where
 the release's pins are fewest, rather than spread over the die: our bin trials show that a fill limit alone
 packs too many cells in a square, so the group needs both a fill limit and the closed squares. Then the
 release's rounds have little to repair and little to route.
+
+Run eco_balance_m (make, 8 threads to placement and 12 after it, commit dc43788) takes the fixes of the review
+of run l (design review, section "Review of the cone proof and of the closed squares"): the cone proof gives each
+output a cell of its own, new flops and the new cells whose pins centre on a closed square stay at the centres
+of their pins while the rest spread, and a new flop joins its chain after a flop of its own clock leaf. The
+proof now finds 1,247 release nets (458 of 485 by proof, two fewer than the batch had falsely proven) and the
+plan is unchanged. 747 new cells stayed at their pins' centres, and routing converged as in run l::
+
+    eco_balance: 2142 cells added, 59 removed, 56 resized, 22 moved, 2491 nets to route again
+    eco_balance: setup -49.6 ps at SS, hold -1.9 ps at FF after placement
+    eco_balance_route: 2572 changed nets, 46762 nets keep their wires
+    eco_balance_route: 263 overflowed gcells after global routing ..., at most 2 tracks over
+    Number of violations = 24519, 4929, 4122, 717, 142, 16, 9, 8, 8, 0
+
+Extracted in a scratch session as before::
+
+    timing: setup SS -562.2 ps, hold FF -152.3 ps, slew violators 299
+    quota[8]$_SDFF_PP0_/D                         1373.3 1935.5 -562.2 (VIOLATED)
+    u_apb_regs.counter_data[29]$_DFF_P_/D (hold)   515.0  362.8 -152.3 (VIOLATED)
+    u_rename.r2_table_tag[16]$_DFF_P_/D           1413.6 1387.7   25.9 (MET)
+    flush_snap_id[1]$_DFF_P_/D (hold, FF)          254.3  268.1   13.8 (MET)
+
+The scan inputs of the new flops no longer appear among the hold misses, and setup improved by 127 ps, but the
+two other causes stand. The worst path now starts at the release's allocation counter: a release XNOR2 that
+computes part of the occupancy drives 61.5 fF with a 336 ps edge, since it now also feeds E logic that the spread
+put far away, and a new NOR2 behind it takes 372 ps. The hold misses moved to the D inputs of the new counter
+flops, which take the quota copy flops' outputs directly, with the quota copy's gated clock some 150 ps earlier
+than the counter handshake's. Keeping the new flops at their pins' centres also made their clocks worse,
+not better: run m has 299 slew violators against run l's 175, led by the clock pins of the new counter flops at
+up to 927 ps (627 ps in run l). Their pins' centres lie toward the APB read logic in the west, 58 to 88 um from
+the leaves of the counter handshake's gated clock that they take, so each leaf net now spans that distance. The
+release's first ECO round on run m repaired setup from -523.6 to -454.2 ps and added 350 hold buffers. Its
+router then stopped twice on pins without access points (DRT-1231, review row B49) and began its third start at
+20,891 markers, and we stopped it there to run CI.
+
+So three things remain for the next run, and each has a cause we can name. The E logic and the new counter
+flops need a place of their own next to the quota copy flops and the counter handshake's flops, east of the
+closed squares, rather than spread over the die or pulled toward the APB read logic: a new flop on an existing
+clock gate should stand beside that gate's release flops. The new counter flops' D paths from the quota copy
+flops need their hold fixed in the placement stage, where the router still has room, and not by the release's
+round after routing.
 
 Not checked: no ECO run produced a final database, so signoff's layout, timing, power, DRC and LVS checks, the
 [frozen] check (and the exceptions that scripts/eco_frozen_except.py would write), the scan shift simulation

@@ -21,7 +21,7 @@ A release is marked by its commit and a row in runs/releases.csv.
 |---|---|---|---|
 | 1.0 | 5f6d264 | rename, checkpoints, quotas set over APB | SIGNOFF OPEN with two items pending (run closure_full) |
 | 1.1 | 70aad7b | the same | signed off: SIGNOFF PASS with 28 checks (runs closure_second and release_clean), 29 with the lock of both levels (run release_rebuild) |
-| 1.2 | not built | dynamic quota rebalancing added as a functional ECO | not signed off: no final database; the changed nets now route among the release's kept wires to 0 markers (run eco_balance_l), but the new logic reads -689.2 ps of setup once extracted and the release's first ECO round did not converge on it |
+| 1.2 | not built | dynamic quota rebalancing added as a functional ECO | not signed off: no final database; the changed nets now route among the release's kept wires to 0 markers (runs eco_balance_l and eco_balance_m), but the new logic reads -562.2 ps of setup once extracted |
 
 Release 1.1 is the hand-off. Release 1.2 is work in progress, and the next section says where it stands.
 
@@ -57,20 +57,21 @@ placement with every release cell locked and with the 19 squares of most release
 closed to them, and repairs before and after legalization. The routing stage routes only the nets whose pins
 changed, with every other release net keeping its wires, and the release's own two ECO rounds, final stage and
 GDS stage then run unchanged in the ECO's build folder. This session reshaped the patch so that the release's
-admission logic is reused as it stands: the cone step now copies 1,526 gates, against 2,110 before. Run
-eco_balance_l (commit 9339b83) then routed the 2,875 changed nets to 0 router markers in 10 passes, the first
-ECO run among the kept wires to converge, and the release's own timing came through (the map read path that a
-full reroute had taken to -293.8 ps is met, and the input hold path of `bru_flush_snap_id[1]` keeps +12.7 ps).
-The new logic does not: extracted in a scratch session, the E logic into the quota copy flops reads -689.2 ps of
-setup at SS, since the spread runs it across the die and the new flops take clock leaves up to 110 ps late, and
-the new counter flops' scan inputs miss hold by up to 125 ps. The release's first ECO round repaired setup only
-to -651.6 ps and its router stalled at 3,967 markers, so we stopped it. The final stage and signoff have
-therefore not run, and the ECO level's layout, timing, power, DRC, LVS and `[frozen]` checks, its views and its
-own scripts stand in signoff/pending with that cause. The ECO's own targets (at most 1,000 cells added, no
-release cell moved, at most 1,500 nets routed again) are missed in every run: the best are 1,743 cells added (a
-probe with the cells at their pins' centres), 5 release cells moved (the same probe) and 2,074 nets routed again
-(the same probe), and run eco_balance_l adds 2,379, moves 14 and routes 2,875 (run record "Rebalancing ECO on the
-released database").
+admission logic is reused as it stands: the cone step now copies 1,526 gates, against 2,110 before. With the
+squares of most release pins closed to the new cells, runs eco_balance_l (commit 9339b83) and eco_balance_m
+(commit dc43788) routed their 2,875 and 2,572 changed nets to 0 router markers in 10 passes each, the first ECO
+runs among the kept wires to converge, and the release's own timing came through (the map read path that a full
+reroute had taken to -293.8 ps reads +25.9 ps in run m, and the input hold path of `bru_flush_snap_id[1]`
++13.8 ps). The new logic does not: extracted in a scratch session, run m's E logic into the quota copy flops
+reads -562.2 ps of setup at SS, since the spread runs it across the die and loads release nets with long wires,
+and the new counter flops miss hold by up to 152 ps, since they take the quota copy flops' outputs under an
+earlier clock. The release's first ECO round repairs only part of it (to -651.6 ps on run l, where its router
+then stalled at 3,967 markers, and to -454.2 ps on run m). The final stage and signoff have therefore not run,
+and the ECO level's layout, timing, power, DRC, LVS and `[frozen]` checks, its views and its own scripts stand
+in signoff/pending with that cause. The ECO's own targets (at most 1,000 cells added, no release cell moved, at
+most 1,500 nets routed again) are missed in every run: the best are 1,743 cells added, 5 release cells moved and
+2,074 nets routed again (one probe with the cells at their pins' centres, which did not route), and run
+eco_balance_m adds 2,142, moves 22 and routes 2,572 (run record "Rebalancing ECO on the released database").
 
 ## Release 1.1
 
