@@ -328,7 +328,7 @@ database.
 The reshaped patch
 ------------------
 
-This session took the first next step. The patch now puts E in the release's own quota copy flops, which the
+We then took the first next step. The patch now puts E in the release's own quota copy flops, which the
 release's admission compare already reads, and moves Q to new flops. The pair check and the new APB registers
 join the release's next-state logic of the ready flops, the quota stall flops and the response registers through
 instanced kit AND2 and OR2 cells, which ABC cannot merge into the release's logic. The release's next-state
@@ -507,6 +507,12 @@ closed squares, rather than spread over the die or pulled toward the APB read lo
 clock gate should stand beside that gate's release flops. The new counter flops' D paths from the quota copy
 flops need their hold fixed in the placement stage, where the router still has room, and not by the release's
 round after routing.
+
+A first probe of the first of these (run eco_balance_m_probe, scratch, 8 threads, not committed) stood each of
+the 37 new flops on an existing clock gate beside that gate's nearest release flop before the spread. The new
+counter flops then took leaves 13.5 um away instead of 58 to 88 um, global routing among the kept wires
+overflowed 240 gcells against run m's 263, and the placement estimates read setup -117.7 ps and hold 0.0 ps
+against -49.6 and -1.9 ps, since those flops now sit farther from the E logic. It was not routed.
 
 Not checked: no ECO run produced a final database, so signoff's layout, timing, power, DRC and LVS checks, the
 [frozen] check (and the exceptions that scripts/eco_frozen_except.py would write), the scan shift simulation

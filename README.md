@@ -56,7 +56,7 @@ changed cones into the released database, sweeps, stitches the new flops, spread
 placement with every release cell locked and with the 19 squares of most release pins (the map read region)
 closed to them, and repairs before and after legalization. The routing stage routes only the nets whose pins
 changed, with every other release net keeping its wires, and the release's own two ECO rounds, final stage and
-GDS stage then run unchanged in the ECO's build folder. This session reshaped the patch so that the release's
+GDS stage then run unchanged in the ECO's build folder. The patch is now shaped so that the release's
 admission logic is reused as it stands: the cone step now copies 1,526 gates, against 2,110 before. With the
 squares of most release pins closed to the new cells, runs eco_balance_l (commit 9339b83) and eco_balance_m
 (commit dc43788) routed their 2,875 and 2,572 changed nets to 0 router markers in 10 passes each, the first ECO
@@ -148,8 +148,9 @@ This runs, and counts, the checks that CI runs on every landing:
   the four-state run on the patched RTL (`make xcheck-balance`), and the ECO's cone proof on two pairs that
   differ, one feeding the other's cone, which must prove neither (`make eco-balance-cones-case`).
 
-It took 18 minutes on a clean clone at commit 5e91123, with an empty HOME, beside other runs, and 20 minutes 22
-seconds at commit d279dbc beside a 12-thread routing run, which is over the 20 minutes it is held to. `make bench`
+It took 14 minutes 41 seconds on a clean clone at commit 5872315 with an empty HOME and nothing else running
+(18 passed, 0 failed), and 20 minutes 22 seconds at commit d279dbc beside a 12-thread routing run, which is over
+the 20 minutes it is held to. `make bench`
 runs the twelve bench runs alone in about a minute; it also compiles in tb/olkhon_rat_sram_probe.sv, which checks the
 SRAM enables from inside the design and which sign-off's bench, held to the ports, leaves out.
 
