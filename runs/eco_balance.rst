@@ -498,8 +498,11 @@ not better: run m has 299 slew violators against run l's 175, led by the clock p
 up to 927 ps (627 ps in run l). Their pins' centres lie toward the APB read logic in the west, 58 to 88 um from
 the leaves of the counter handshake's gated clock that they take, so each leaf net now spans that distance. The
 release's first ECO round on run m repaired setup from -523.6 to -454.2 ps and added 350 hold buffers. Its
-router then stopped twice on pins without access points (DRT-1231, review row B49) and began its third start at
-20,891 markers, and we stopped it there to run CI.
+router then stopped three times on pins without access points (DRT-1231, review row B49). Our first attempt to
+stop it ended only its shell, so the round ran on beside the CI dry run: its fourth start went 25,975, 35,101,
+20,924, 19,730, 18,006, 17,366, 17,056, 16,898 and 16,789 markers in nine passes, and we then stopped it by its
+process id. The hold buffers and resized cells that the round put beside the kept wires are again what its
+router could not place wires for.
 
 So three things remain for the next run, and each has a cause we can name. The E logic and the new counter
 flops need a place of their own next to the quota copy flops and the counter handshake's flops, east of the

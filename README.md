@@ -66,7 +66,7 @@ reroute had taken to -293.8 ps reads +25.9 ps in run m, and the input hold path 
 reads -562.2 ps of setup at SS, since the spread runs it across the die and loads release nets with long wires,
 and the new counter flops miss hold by up to 152 ps, since they take the quota copy flops' outputs under an
 earlier clock. The release's first ECO round repairs only part of it (to -651.6 ps on run l, where its router
-then stalled at 3,967 markers, and to -454.2 ps on run m). The final stage and signoff have therefore not run,
+then stalled at 3,967 markers, and to -454.2 ps on run m, where it stalled at 16,789). The final stage and signoff have therefore not run,
 and the ECO level's layout, timing, power, DRC, LVS and `[frozen]` checks, its views and its own scripts stand
 in signoff/pending with that cause. The ECO's own targets (at most 1,000 cells added, no release cell moved, at
 most 1,500 nets routed again) are missed in every run: the best are 1,743 cells added, 5 release cells moved and
@@ -148,7 +148,7 @@ This runs, and counts, the checks that CI runs on every landing:
   the four-state run on the patched RTL (`make xcheck-balance`), and the ECO's cone proof on two pairs that
   differ, one feeding the other's cone, which must prove neither (`make eco-balance-cones-case`).
 
-It took 14 minutes 41 seconds on a clean clone at commit 5872315 with an empty HOME and nothing else running
+It took 14 minutes 41 seconds on a clean clone at commit 5872315 with an empty HOME, beside a 12-thread ECO round
 (18 passed, 0 failed), and 20 minutes 22 seconds at commit d279dbc beside a 12-thread routing run, which is over
 the 20 minutes it is held to. `make bench`
 runs the twelve bench runs alone in about a minute; it also compiles in tb/olkhon_rat_sram_probe.sv, which checks the
