@@ -515,7 +515,21 @@ A first probe of the first of these (run eco_balance_m_probe, scratch, 8 threads
 the 37 new flops on an existing clock gate beside that gate's nearest release flop before the spread. The new
 counter flops then took leaves 13.5 um away instead of 58 to 88 um, global routing among the kept wires
 overflowed 240 gcells against run m's 263, and the placement estimates read setup -117.7 ps and hold 0.0 ps
-against -49.6 and -1.9 ps, since those flops now sit farther from the E logic. It was not routed.
+against -49.6 and -1.9 ps, since those flops now sit farther from the E logic. We routed it with the committed
+route stage in the same scratch folder (12 threads): 253 gcells over, and 24,692, 4,734, 3,975, 669, 88, 39, 35,
+35 and 0 markers in nine passes. Extracted as before::
+
+    timing: setup SS -698.2 ps, hold FF -39.9 ps, slew violators 213
+    quota[8]$_SDFF_PP0_/D                          1366.5 2064.7 -698.2 (VIOLATED)
+    u_apb_regs.quota_data[18]$_DFF_P_/D (hold)      295.9  255.9  -39.9 (VIOLATED)
+    u_apb_regs.counter_data[24]$_DFF_P_/D (hold)    217.8  219.0    1.2 (MET)
+    u_rename.r2_table_tag[16]$_DFF_P_/D            1416.9 1443.7  -26.8 (VIOLATED)
+    flush_snap_id[1]$_DFF_P_/D (hold, FF)           255.5  274.9   19.4 (MET)
+
+With the new flops beside their gate's flops, the counter flops' hold misses and clock slews are gone (the worst
+hold is now -39.9 ps on the new quota word bit, and no clock pin is among the slew violators, whose worst is a
+data pin at 902 ps). Setup is not better: the E logic still runs across the die, and one release map read path
+now misses by 26.8 ps. So placing the E logic itself is what remains.
 
 Not checked: no ECO run produced a final database, so signoff's layout, timing, power, DRC and LVS checks, the
 [frozen] check (and the exceptions that scripts/eco_frozen_except.py would write), the scan shift simulation

@@ -38,4 +38,4 @@ eco_balance_k_probes,9baa159,eco_global_route,olkhon_rat_balance,13.4,,5.2,2557,
 eco_balance_k,9baa159,eco_detail_route,olkhon_rat_balance,-15.5,,0.8,610,635,,,,reshaped patch; new cells spread over the die; 2380 cells added; 15 moved; 2840 changed nets routed with release wires kept; router 31426 to 635 in 14 of 20 passes at 12 threads with passes growing from 3 to 15 minutes; markers in the map read squares; stopped
 eco_balance_l,9339b83,eco_detail_route,olkhon_rat_balance,-689.2,,-125.3,124,0,,,,reshaped patch; new cells spread with the 19 squares of 1850 release pins or more closed; 2379 cells added; 14 moved; 2875 changed nets routed among kept release wires to 0 markers in 10 passes (981 s at 12 threads); extracted setup -689.2 ps on the E logic into the quota copy flops and hold -125.3 ps on new counter flops' scan inputs; release map read path +10.8 ps; first release ECO round repaired setup only to -651.6 ps with 372 hold buffers and its router stalled at 3967 markers; stopped
 eco_balance_m,dc43788,eco_detail_route,olkhon_rat_balance,-562.2,,-152.3,263,0,,,,run eco_balance_l with new flops and cells whose pins centre on a closed square kept at their pins' centres and chain neighbours on the new flop's own clock leaf; 2142 cells added; 22 moved; 2572 changed nets routed among kept wires to 0 markers in 10 passes; extracted setup -562.2 ps on E logic and hold -152.3 ps on new counter flops' D inputs; 299 slew violators; first release ECO round repaired setup to -454.2 ps with 350 hold buffers; its router stopped three times on pins without access and its fourth start went 25975 to 16789 markers in 9 passes; stopped
-eco_balance_m_probe,5872315,eco_global_route,olkhon_rat_balance,-117.7,,0.0,240,,,,,scratch probe on run eco_balance_m: the 37 new flops on existing clock gates stood beside their gate's nearest release flop before the spread; new counter flops 13.5 um from their clock leaf instead of 58 to 88 um; 2105 cells added; 14 moved; not routed
+eco_balance_m_probe,5872315,eco_detail_route,olkhon_rat_balance,-698.2,,-39.9,253,0,,,,scratch probe on run eco_balance_m: the 37 new flops on existing clock gates stood beside their gate's nearest release flop before the spread; new counter flops 13.5 um from their clock leaf instead of 58 to 88 um; 2105 cells added; 14 moved; routed with the committed route stage in scratch to 0 markers in 9 passes; extracted setup -698.2 ps on E logic; hold -39.9 ps; 213 slew violators with no clock pin among them; release map read path -26.8 ps

@@ -65,7 +65,8 @@ reroute had taken to -293.8 ps reads +25.9 ps in run m, and the input hold path 
 +13.8 ps). The new logic does not: extracted in a scratch session, run m's E logic into the quota copy flops
 reads -562.2 ps of setup at SS, since the spread runs it across the die and loads release nets with long wires,
 and the new counter flops miss hold by up to 152 ps, since they take the quota copy flops' outputs under an
-earlier clock. The release's first ECO round repairs only part of it (to -651.6 ps on run l, where its router
+earlier clock (a scratch probe with those flops beside their gate's flops brought the worst hold to -39.9 ps, but
+not setup). The release's first ECO round repairs only part of it (to -651.6 ps on run l, where its router
 then stalled at 3,967 markers, and to -454.2 ps on run m, where it stalled at 16,789). The final stage and signoff have therefore not run,
 and the ECO level's layout, timing, power, DRC, LVS and `[frozen]` checks, its views and its own scripts stand
 in signoff/pending with that cause. The ECO's own targets (at most 1,000 cells added, no release cell moved, at
