@@ -46,13 +46,14 @@ one edge after the base copy does.
   but never beyond 511 - Q *t*, so that E *t* fits the nine bits of a quota field.
 * Reclaim. When the lend is positive and spare *u* of its lender is negative, the lend shrinks by the smaller of
   the lend and -spare *u*. A lend that reaches 0 names no borrower.
-* Hold. In the flush cycle of the borrower (the cycle that follows the edge at which ``bru_flush_valid`` is
-  sampled for it) the lend goes back to its value before the flush edge if that was larger, and in the cycle
-  after it does not change. A reclaim that landed on the flush edge itself is so undone, and the borrower's
-  correct-path group is judged on the E that it had before the flush. The lender may then hold more than its
-  E for two cycles, and waits.
+* Hold. A flush of thread *b* is the borrower's while the lend, or the lend before the flush edge, is above 0
+  with *b* as borrower. In the borrower's flush cycle (the cycle that follows the edge at which
+  ``bru_flush_valid`` is sampled for it) and the cycle after it, the lend neither grows nor shrinks, except that
+  at the end of the flush cycle it goes back to its value before the flush edge if that was larger. A reclaim
+  that landed on the flush edge itself is so undone, and the borrower's correct-path group is judged on the E
+  that it had before the flush. The lender may then hold more than its E for two cycles, and waits.
 * Clearing. A changed quota word, a cleared enable and the core reset set the lend to 0 (see below), and they
-  win over the hold.
+  win over the hold, which never restores a lend from before a clearing.
 
 Growth gives the whole spare at once, so a borrower that keeps being refused takes the lender's share down to
 its occupancy, its reservations and R, and no further. With the lender idle at occupancy 0 and the reset pair
@@ -80,6 +81,7 @@ snapshots, log pairs and the output queue, both of these:
   flop of either thread is high + 4 for the new group, less the destinations that retire in this cycle, is at
   most S.
 
+Groups that the cycle's flush kills in R1 or R2 count in neither compare, nor in the release 1.1 conditions.
 The own compare is the release 1.1 compare with E in place of Q. A group takes its tags only in R2 and never
 re-checks, so groups admitted before E or S changed complete normally. ``rob_quota_stall[t]`` is high in the
 cycle after thread *t* failed either compare. With S at most ``NUM_PREGS`` - 132, the pair check keeps four
@@ -149,8 +151,8 @@ holds these every cycle:
 
 * E0 + E1 = S, and S is the sum of the base copy of the pair as it was one edge before;
 * neither E is above 511;
-* after every edge at which the lend grew, E *u* is at least occupancy *u* + reservation *u* + R, with the terms
-  of that cycle;
+* after every edge at which the lend grew, other than by a hold's restore, E *u* is at least occupancy *u* +
+  reservation *u* + R, with the terms of that cycle;
 * occupancy 0 + occupancy 1 is at most S, except after a lowered pair or a cleared lend until it first falls
   within S;
 * no group of thread *t* is taken unless its own compare above held with the E of the cycle before, and no

@@ -196,15 +196,16 @@ Pin           Period    Notes
 core_clk      1176 ps   enters at the middle of the north edge. Insertion delay 275 to 378 ps at SS and 154 to
                         222 ps at FF over 5,479 register and SRAM clock pins.
 apb_pclk      10 ns     enters on the west edge, asynchronous to core_clk. Insertion delay 219 to 249 ps at SS.
-core_rst_n    async     active low, core domain
-apb_presetn   async     active low, APB domain
+core_rst_n    none      active low, synchronized in the core domain
+apb_presetn   none      active low, synchronized in the APB domain
 ============  ========  ====================================================================================
 
 The two clocks are asynchronous. Every crossing inside the block goes through a two-flop synchronizer or a
 handshake, so the chip times no path between them. The chip's clock tree treats each clock pin as one sink with the
-block's insertion delay, which the models carry. Both resets are asserted asynchronously and released through a
-synchronizer in their own domain. Their minimum lengths, and what a reset of one domain alone does, are in the
-interface specification ("Resets"). Both clocks must run while either reset is low. ``scan_en`` and ``test_mode``
+block's insertion delay, which the models carry. Both resets are asserted and released through two-flop
+synchronizers in their own domain, with no asynchronous clear, so the block sees a reset only at the second edge of
+its own clock. Each clock must therefore run for the reset's minimum length (interface specification, "Resets"),
+which also says what a reset of one domain alone does and when a clock may stop. ``scan_en`` and ``test_mode``
 are held low in functional operation.
 
 What the integrator must not change

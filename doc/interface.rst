@@ -110,7 +110,11 @@ they were taken, both threads in one order. Tags of invalid sources and destinat
 
 An offered group is held until it is dispatched, with one exception. A flush of the group's thread withdraws it:
 ``dsp_valid`` falls in the cycle after the flush edge, and the group never appears again. No group taken at or
-before a flush edge of its thread is dispatched after that edge.
+before a flush edge of its thread is dispatched after that edge. A squashed group behind the head of the output
+queue is dropped when it reaches the head, which takes one cycle with ``dsp_valid`` low.
+
+Each thread gives out snapshot IDs in order, modulo 64, starting from 0 after a core reset. After a flush to
+snapshot *s*, the thread's next branch group takes *s* + 1.
 
 Retire and flush (east edge, core_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,10 +194,10 @@ Unused bits read 0. An access to any other offset, and a write to a read-only re
 
 Quotas. A thread's occupancy is the number of tags it holds beyond its 64 mapped ones: each destination adds one
 when renamed, and one comes off when the destination retires or is squashed. Thread *t* is admitted only while its
-occupancy, plus four tags for every group of the thread admitted and not yet renamed, plus four for the new group,
-stays within QUOTA *t*. A quota below 4 therefore stops every group of the thread, with or without destinations,
-because admission can't see a group's destination count before taking it. A new pair of quotas reaches the core
-domain as one pair through a handshake, within 6 APB cycles plus 4 core cycles of the write. It acts on admission
+occupancy and its reservations, four of them for the new group, stay within QUOTA *t* ("Admission and
+throughput"). A quota below 4 therefore stops every group of the thread, with or without destinations, because
+admission can't see a group's destination count before taking it. A new pair of quotas reaches the core domain as
+one pair through a handshake, within 6 APB cycles plus 4 core cycles of the write. It acts on admission
 from then on. Groups admitted under the old pair finish normally, so the occupancy can exceed a lowered quota. The
 thread then waits until retirement brings it back under.
 
@@ -211,18 +215,46 @@ on the second core edge after the change, or one edge later when the first stage
 Admission and throughput
 ------------------------
 
-A group of thread *t* is admitted (``dec_ready[t]`` high) exactly when all of these hold after reserving the worst case
-(four tags, one snapshot, two log pairs and one output queue entry) for every group already admitted and not yet
-renamed, and for a group that may be taken at the coming edge:
+Admission for the coming edge is decided in each cycle and held in the ready flops, so ``dec_ready[t]`` follows the
+conditions one edge late. A group taken and not yet renamed (in R1 or R2) reserves what it will use: its own
+destinations as tags and quota, one log pair for every two destinations rounded up (none without destinations),
+its own snapshot if it is a branch group, and an output queue entry. While the ready flop of thread *t* is high
+(``dec_ready[t]`` before its gating in the flush cycle and in reset, called ready *t* below), a group of *t* may be
+taken at the coming edge, and the worst case is reserved for it: four tags, two log pairs, one snapshot and one
+queue entry. The new group is reserved for in the same way. Groups that the cycle's flush kills in R1 or R2 count
+in none of these compares. Thread *t* is admitted when all of these hold:
 
-* the thread's quota, as above;
-* four free tags are on offer;
-* the thread has a free snapshot and two free log pairs;
-* the output queue has an entry.
+============  =========================================================================================
+Resource      Held within its limit
+============  =========================================================================================
+quota         occupancy *t* + destinations of *t*'s groups taken and not yet renamed + 4 while ready *t* +
+              4 for the new group, at most QUOTA *t*
+tags          destinations of both threads' groups taken and not yet renamed + 4 while ready 0 or ready 1 +
+              4 for the new group, at most the tags on offer
+log pairs     *t*'s pairs in use + pairs of its groups taken and not yet renamed + 2 while ready *t* + 2 for
+              the new group, at most 64
+snapshots     *t*'s snapshots in use + its branch groups taken and not yet renamed + 1 while ready *t* + 1 for
+              the new group, at most 64
+queue         entries in use + groups of both threads taken and not yet renamed + 1 while ready 0 or ready 1
+              + 1 for the new group, at most 6
+============  =========================================================================================
+
+Tags are on offer once they are in the 16-entry tag buffer, which each bank (tag bits 1..0) refills with one free
+tag a cycle. Admission counts the buffer and this cycle's refill only, and FREE_COUNT counts every free tag. A
+group can therefore wait a few cycles while the free tags sit in fewer than four banks. While no group is taken,
+the buffer gains a tag from every bank that holds one in each cycle, so with at least eight tags free beyond those
+of the groups taken and not yet renamed, the tags on offer admit a new group within nine cycles.
+
+A retirement sampled at edge *E* counts in admission and in the occupancy from *E* + 3, or from *E* + 4 when the
+retired destinations take more than two log words. Their old tags enter the free list over the following cycles
+and are given out again 8 or more edges after *E*. While a flush walk of the thread runs
+("Flush timing"), its retirements wait, and a further flush of the thread restarts the walk, so a run of flushes
+can hold a retirement back for many cycles (50 cycles in one case of six flushes to one snapshot, 6 cycles apart).
 
 Renaming never refuses an admitted group, so nothing behind admission stalls. With both threads alternating,
-dispatch always ready and retirement keeping up, the engine takes and dispatches a group of four uops in every
-cycle: 4 uops per cycle sustained. One thread alone can also be taken in every cycle. A group taken at edge *E* is
+four destinations a group, dispatch always ready and retirement keeping up, the engine takes and dispatches a group
+of four uops in every cycle: 4 uops per cycle sustained with ``NUM_PREGS`` of 224 or more. At 192 and 208 the single
+refill per bank costs up to 2%. One thread alone can also be taken in every cycle. A group taken at edge *E* is
 offered on ``dsp_*`` from edge *E* + 2.
 
 ``dec_ready`` is low while the core domain's reset is active and in the cycle after a flush edge of the thread.
@@ -234,18 +266,25 @@ Let *E0* be the edge at which ``bru_flush_valid`` is sampled high for thread *t*
 
 * Groups of thread *t* taken at or before *E0* are squashed. ``dec_ready[t]`` is low from *E0* to *E1*, so a group
   offered in the cycle after the flush edge is not taken. Decode may offer the correct-path group from then on.
-* Tags of the squashed groups leave the occupancy at *E1* and return to the free list over the following cycles.
+* Tags of the squashed groups leave the occupancy at *E1* and return to the free list over the following cycles,
+  as the flush walk reads the thread's history log.
   Admission for the edge *E2* is judged on the occupancy before the flush, and from *E1* on the restored one
   counts.
 * Without contention, the first correct-path group is taken at *E2* and offered on ``dsp_*`` at *E4*. Dispatch takes
   it at *E5*. The flush latency, from the flush edge to the edge at which dispatch takes the first correct-path
   group, is 5 cycles. The limit is 6.
 
-Contention here means dispatch not ready, the other thread's groups ahead in the output queue, or a free list that
-the other thread has drained. When the thread's quota was full before the flush, the group is taken at *E3* and
+Contention here means dispatch not ready, the other thread's groups ahead in the output queue, a free list that
+the other thread has drained, or the thread's own quota, snapshots or log pairs still full after the flush. A flush
+to the thread's youngest branch group while the thread is at its quota squashes nothing, for example, so its
+correct-path group waits for the thread's own retirement.
+
+When the thread's quota was full before the flush and the flush frees enough of it, the group is taken at *E3* and
 dispatched at *E6*, a latency of 6, which is the limit. In the flush cycle admission still reserves for a group at
-*E1*, although none can be taken then, so a flush that leaves more than 60 log pairs or 62 snapshots of the thread
-in use also takes 6. It also holds with the free list empty apart from the
+*E1* while the thread's ready flop is high, although none can be taken then. A flush that leaves 61 or 62 log pairs
+or 63 snapshots of the thread in use therefore takes 6 when ``dec_ready[t]`` was high in the cycle before the flush
+edge, and 5 otherwise. With 63 or 64 log pairs or 64 snapshots left in use, no group of the thread can be admitted
+until a retirement of the thread frees one. The limit of 6 also holds with the free list empty apart from the
 squashed tags, provided QUOTA0 + QUOTA1 is at most ``NUM_PREGS`` - 132, so that four tags always stay outside the
 quotas. The reset values meet that rule.
 
@@ -283,7 +322,10 @@ Resets
 
 Both resets are asserted and released through two-flop synchronizers in their own domain, which have no
 asynchronous clear. The internal reset therefore follows the pin two edges later, both ways. Both clocks must run
-while either reset is low. With ``test_mode`` high, each pin drives its internal reset directly, so the tester
+while either reset is low. While both resets are high, either clock may stop and start again, without a short
+pulse, at any point of the handshakes, which wait for it. With ``apb_pclk`` stopped the core renames on with its
+last quota pair, and neither the counters nor SENSOR are refreshed. With ``core_clk`` stopped the APB slave answers
+every access, reads return the last counter set, and a quota write reaches the core once its clock runs again. With ``test_mode`` high, each pin drives its internal reset directly, so the tester
 controls the reset in the cycle it applies it: ``dec_ready`` and ``dsp_valid`` are low while ``core_rst_n`` is low,
 and ``apb_pready`` falls at the first APB edge with ``apb_presetn`` low and rises at the first edge after it is
 high again.
@@ -294,10 +336,15 @@ Reset          Minimum low     Effect when asserted alone
 core_rst_n     32 core cycles  Map, free list, log, snapshots, pipeline and output queue return to their reset
                                state. ``dec_ready`` and ``dsp_valid`` are low from the second edge after the pin
                                falls until the second edge after it rises. The core copy of the quotas returns to
-                               the reset values and is replaced by the APB domain's pair within one handshake after
-                               the reset. The APB domain's registers keep their values. STATUS[0] reads 0.
-apb_presetn    8 APB cycles    The APB registers take their reset values and ``apb_pready`` is low. The quota
-                               handshake restarts, so the core receives the reset quotas. The core domain runs on.
+                               the reset values. It receives the APB domain's current pair within 6 APB cycles
+                               plus 5 core cycles after the core leaves reset, and a quota word that the APB
+                               domain loaded before that can arrive first. The APB domain's registers keep their
+                               values. STATUS[0] reads 0.
+apb_presetn    8 APB cycles    The APB registers take their reset values and ``apb_pready`` is low. The core keeps
+                               its quota pair while the APB domain is in reset and receives the reset pair within
+                               3 APB cycles plus 4 core cycles after the pin rises. Until the first new counter
+                               set arrives, 9 APB cycles after the pin rises, a read of the counters returns a set
+                               that the core sent before the reset ended. The core domain runs on.
 =============  ==============  =================================================================================
 
 The lengths cover the two synchronizer edges, one cycle of internal reset in which every register and clock gate
