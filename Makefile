@@ -271,7 +271,8 @@ $(1)/views/olkhon_rat.sdc $(1)/views/olkhon_rat_shift.sdc &: $(1)/view_constrain
 $(call timing_model_corner,$(1),ss)
 $(call timing_model_corner,$(1),ff)
 
-views$(2): $(addprefix $(1)/views/olkhon_rat,.lef .v .sdc _shift.sdc _ss.lib _ff.lib _ss.spef _ff.spef)
+views$(2): $(addprefix $(1)/views/olkhon_rat,.lef .v .sdc _shift.sdc _ss.lib _ss_early.lib _ff.lib _ff_early.lib \
+    _ss.spef _ff.spef)
 
 # Hand-off views read back by their consumers, and bad views that must fail
 views-check$(2): views$(2) $(1)/final.gds
@@ -281,7 +282,8 @@ endef
 define timing_model_corner
 $(1)/timing_model_$(2).hash: FORCE $(1)/final.odb
 	@flow/stamp.sh $$@ $$(OPEN) flow/timing_model.tcl flow/model_outputs.py constraints/func.sdc $(1)/final.odb
-$(1)/views/olkhon_rat_$(2).lib $(1)/views/olkhon_rat_$(2).spef &: $(1)/timing_model_$(2).hash
+$(1)/views/olkhon_rat_$(2).lib $(1)/views/olkhon_rat_$(2)_early.lib $(1)/views/olkhon_rat_$(2).spef &: \
+    $(1)/timing_model_$(2).hash
 	@mkdir -p $(1)/logs
 	FLOW_BUILD=$(1) VIEW_CORNER=$(2) $$(OPENROAD) flow/timing_model.tcl > $(1)/logs/timing_model_$(2).log 2>&1 \
 	    || (tail -20 $(1)/logs/timing_model_$(2).log; exit 1)

@@ -41,15 +41,16 @@ write_timing_model -library_name $name -cell_name $top $views/$name.lib
 # Output arcs timed at each load
 # write_timing_model takes the driver's delay at the whole net's load off an
 # output's clock-to-output figure and adds back its delay at the table's load,
-# which drops the block's own wire. Outputs at the end of long wires came out
-# up to 33 ps early, so every output is timed here at each load of the table
-# and the model's output tables are rewritten with those figures.
+# which drops the block's own wire, and it times outputs with late paths only.
+# Every output is therefore timed here at each load of the table, on its late
+# and its early path, and the late figures go into the model's output tables
+# and the early ones into the early model beside it.
 # The model's arcs carry no derate, since the top level applies its own.
 unset_timing_derate
 set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32}
 set timed $build/timing_model/${name}_outputs.tsv
 set channel [open $timed w]
-puts $channel "port\tedge\tload_ff\tdelay_ps\tslew_ps"
+puts $channel "port\tedge\tpath\tload_ff\tdelay_ps\tslew_ps"
 # A load set after the parasitics are read keeps stale delays on some nets
 # and drops the wire from others, so the parasitics are read again each time.
 foreach load $loads {
@@ -58,13 +59,15 @@ foreach load $loads {
     foreach port [get_ports -filter "direction == output"] {
         set port_name [get_full_name $port]
         foreach edge {rise fall} {
-            set path [lindex [find_timing_paths -${edge}_to $port -path_delay max] 0]
-            if {$path eq ""} continue
-            set point [lindex [get_property $path points] end]
-            set slew [get_property $port slew_max_$edge]
-            puts $channel "$port_name\t$edge\t$load\t[get_property $point arrival]\t$slew"
+            foreach {path_delay path_name} {max late min early} {
+                set path [lindex [find_timing_paths -${edge}_to $port -path_delay $path_delay] 0]
+                if {$path eq ""} continue
+                set point [lindex [get_property $path points] end]
+                set slew [get_property $port slew_${path_delay}_$edge]
+                puts $channel "$port_name\t$edge\t$path_name\t$load\t[get_property $point arrival]\t$slew"
+            }
         }
     }
 }
 close $channel
-exec python3 $root/flow/model_outputs.py $views/$name.lib $timed
+exec python3 $root/flow/model_outputs.py $views/$name.lib $timed $views/${name}_early.lib

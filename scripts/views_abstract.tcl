@@ -8,6 +8,7 @@ set views [file normalize [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_D
 set out [file normalize [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : $build}]]
 set lef [expr {[info exists ::env(VIEWS_LEF)] ? $::env(VIEWS_LEF) : "$views/$top.lef"}]
 set liberty [expr {[info exists ::env(VIEWS_LIB)] ? $::env(VIEWS_LIB) : "$views/${top}_$corner.lib"}]
+set early_liberty $views/${top}_${corner}_early.lib
 set netlist $views/$top.v
 set work $out/abstract_$corner
 file mkdir $work
@@ -37,7 +38,11 @@ read_lef $lef
 foreach lib [cell_libs [string toupper $corner]] {
     read_liberty $lib
 }
-read_liberty $liberty
+
+# The top level times late paths against the model and early paths against
+# the early model, as the wrapper does here.
+read_liberty -max $liberty
+read_liberty -min $early_liberty
 
 # Ports of the netlist view
 set source [open $netlist]
@@ -72,15 +77,27 @@ foreach mterm [$master getMTerms] {
     dict set abstract [$mterm getName] [string tolower [$mterm getIoType]]
 }
 
-# Ports of the model
-set model {}
-foreach lib_pin [get_lib_pins -quiet */$top/*] {
-    if {[$lib_pin is_bus] || [get_name $lib_pin] in $supplies} continue
-    dict set model [get_name $lib_pin] [get_property $lib_pin direction]
+# Ports of each model
+proc model_ports {file} {
+    global top supplies
+    set source [open $file]
+    set head [read $source 4000]
+    close $source
+    set ports {}
+    if {![regexp -line {^\s*library\s*\(\s*(\w+)\s*\)} $head -> library]} {
+        return $ports
+    }
+    foreach lib_pin [get_lib_pins -quiet $library/$top/*] {
+        if {[$lib_pin is_bus] || [get_name $lib_pin] in $supplies} continue
+        dict set ports [get_name $lib_pin] [get_property $lib_pin direction]
+    }
+    return $ports
 }
+set model [model_ports $liberty]
+set early_model [model_ports $early_liberty]
 
 # Each view against the netlist
-foreach {view ports file} [list lef $abstract $lef lib $model $liberty] {
+foreach {view ports file} [list lef $abstract $lef lib $model $liberty early_lib $early_model $early_liberty] {
     set absent {}
     set extra {}
     set turned {}

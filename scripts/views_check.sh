@@ -37,7 +37,8 @@ bad_case() {
     fi
 }
 
-for file in "$build/final.gds" "$views/olkhon_rat.lef" "$views/olkhon_rat.v" "$views/olkhon_rat.sdc"; do
+for file in "$build/final.gds" "$views/olkhon_rat.lef" "$views/olkhon_rat.v" "$views/olkhon_rat.sdc" \
+    "$views/olkhon_rat_ss_early.lib" "$views/olkhon_rat_ff_early.lib"; do
     if [ ! -s "$file" ]; then
         echo "FAIL views: no $file"
         exit 1
@@ -55,6 +56,7 @@ for corner in ss ff; do
     route=$([ $corner = ss ] && echo 1 || echo 0)
     step abstract_$corner env VIEWS_ROUTE=$route openroad -no_init -no_splash -threads 1 -exit scripts/views_abstract.tcl
     step compare_$corner python3 scripts/views_compare.py --lib "$views/olkhon_rat_$corner.lib" \
+        --early-lib "$views/olkhon_rat_${corner}_early.lib" \
         --model-conditions "$out/netlist_${corner}_model.tsv" --delivered "$out/netlist_${corner}_readback.tsv" \
         --table "$out/compare_$corner.tsv"
 done
@@ -75,6 +77,13 @@ python3 tests/cases/views_spef_net_removed.py "$views" "$out/cases" || exit 1
 bad_case views_spef_net_removed "^FAIL parasitics: .*dec_valid" \
     env VIEWS_CORNER=ss VIEWS_PHASE=readback VIEWS_DIR="$views" VIEWS_OUT="$out/cases" \
     VIEWS_SPEF="$out/cases/olkhon_rat_ss.spef" sta -no_init -no_splash -threads 1 -exit scripts/views_netlist.tcl
+
+# The late model given as the early one must fail on the early
+# clock-to-output
+bad_case views_early_model_late_outputs "^FAIL \w+ clock to output, early: the model is" \
+    python3 scripts/views_compare.py --lib "$views/olkhon_rat_ff.lib" --early-lib "$views/olkhon_rat_ff.lib" \
+    --model-conditions "$out/netlist_ff_model.tsv" --delivered "$out/netlist_ff_readback.tsv" \
+    --table "$out/cases/compare_ff_late_outputs.tsv"
 
 echo "views_check: $failures failed"
 exit $((failures > 0))

@@ -9,10 +9,11 @@ from collections import defaultdict
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--lib", required=True, help="Liberty model of the corner")
+parser.add_argument("--early-lib", required=True, help="early Liberty model of the corner")
 parser.add_argument("--model-conditions", required=True, help="netlist figures under the model's conditions")
 parser.add_argument("--delivered", required=True, help="netlist figures with the SDC as delivered")
 parser.add_argument("--load", type=float, default=8.0, help="output load of the SDC, fF")
-parser.add_argument("--tolerance", type=float, default=5.0, help="how far the model may be optimistic, ps")
+parser.add_argument("--tolerance", type=float, default=1.0, help="how far the model may be optimistic, ps")
 parser.add_argument("--table", required=True, help="table by port group, tab separated")
 arguments = parser.parse_args()
 
@@ -24,28 +25,35 @@ def interpolate(index, values, load):
     return values[position - 1] + share * (values[position] - values[position - 1])
 
 
-# Model arcs by pin: the worse of rise and fall
-model = defaultdict(dict)
-with open(arguments.lib) as lib:
-    text = lib.read()
-for pin_match in re.finditer(r'\n    pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
-    name, body = pin_match.groups()
-    for timing in re.finditer(r"timing\(\) \{(.*?)\n      \}", body, re.S):
-        arc = timing.group(1)
-        kind = re.search(r"timing_type : (\w+);", arc)
-        if kind is None:
-            continue
-        kind = kind.group(1)
-        if kind in ("setup_rising", "hold_rising"):
-            values = [float(value) for value in re.findall(r'values\("([-0-9.]+)"\)', arc)]
-            model[name][kind.split("_")[0]] = max(values)
-        elif kind == "rising_edge":
-            delays = []
-            for table in re.finditer(r'cell_(?:rise|fall)\(\w+\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)', arc):
-                index = [float(value) for value in table.group(1).split(",")]
-                values = [float(value) for value in table.group(2).split(",")]
-                delays.append(interpolate(index, values, arguments.load))
-            model[name]["output"] = max(delays)
+# Model arcs by pin: the worse of rise and fall, the later for a late figure
+# and the earlier for an early one
+def read_model(path, pick):
+    model = defaultdict(dict)
+    with open(path) as lib:
+        text = lib.read()
+    for pin_match in re.finditer(r'\n    pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
+        name, body = pin_match.groups()
+        for timing in re.finditer(r"timing\(\) \{(.*?)\n      \}", body, re.S):
+            arc = timing.group(1)
+            kind = re.search(r"timing_type : (\w+);", arc)
+            if kind is None:
+                continue
+            kind = kind.group(1)
+            if kind in ("setup_rising", "hold_rising"):
+                values = [float(value) for value in re.findall(r'values\("([-0-9.]+)"\)', arc)]
+                model[name][kind.split("_")[0]] = max(values)
+            elif kind == "rising_edge":
+                delays = []
+                for table in re.finditer(r'cell_(?:rise|fall)\(\w+\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)', arc):
+                    index = [float(value) for value in table.group(1).split(",")]
+                    values = [float(value) for value in table.group(2).split(",")]
+                    delays.append(interpolate(index, values, arguments.load))
+                model[name]["output"] = pick(delays)
+    return model
+
+
+model = read_model(arguments.lib, max)
+early_model = read_model(arguments.early_lib, min)
 
 
 def read_figures(path):
@@ -62,26 +70,29 @@ def number(text):
 
 
 # Per port, then by port group
+# A top level times hold against the early model, so its input hold figures
+# are held too. A late figure fails where the model is earlier than the block,
+# an early figure where the model is later, since either way the top level
+# would be optimistic.
 rows = []
 for port, row in conditions.items():
     pairs = (
-        [("setup", "setup", "setup_ps"), ("hold", "hold", "hold_ps")]
+        [("setup", model, "setup", "setup_ps"), ("hold", model, "hold", "hold_ps"),
+         ("hold, early model", early_model, "hold", "hold_ps")]
         if row["direction"] == "input"
-        else [("clock to output, late", "output", "output_max_ps"), ("clock to output, early", "output", "output_min_ps")]
+        else [("clock to output, late", model, "output", "output_max_ps"),
+              ("clock to output, early", early_model, "output", "output_min_ps")]
     )
-    for figure, model_key, column in pairs:
+    for figure, source, model_key, column in pairs:
         block = number(row[column])
         signed_off = number(delivered.get(port, {}).get(column))
-        arc = model.get(port, {}).get(model_key)
+        arc = source.get(port, {}).get(model_key)
         if block is None and arc is None:
             continue
         rows.append((port, row["clock"], figure, arc, block, signed_off))
 
 # The resets are bounded by a maximum delay without clock latency, which the
 # model can only state as a setup arc, so their rows are listed and not held.
-# A model may be later than the block (pessimistic); where it is earlier on
-# setup, hold or a late output, the top level would be optimistic. Outputs
-# have one clock-to-output arc, so their early figures are listed alone.
 RESETS = {"core_rst_n", "apb_presetn"}
 groups = defaultdict(list)
 for port, clock, figure, arc, block, signed_off in rows:
@@ -99,11 +110,13 @@ with open(arguments.table, "w") as table:
         signed = [value for _, _, _, _, value in members if value is not None]
         differences = [arc - block for _, _, arc, block, _ in members if arc is not None and block is not None]
         missing = [port for port, _, arc, block, _ in members if arc is None or block is None]
-        optimistic = [arc - block for _, _, arc, block, _ in members if arc is not None and block is not None]
-        if missing and figure != "clock to output, early":
+        if missing:
             faults.append(f"{group} {figure}: no figure for {missing[:3]}")
-        if group not in RESETS and late and optimistic and min(optimistic) < -arguments.tolerance:
-            faults.append(f"{group} {figure}: the model is {-min(optimistic):.1f} ps below the block")
+        if group not in RESETS and differences:
+            if late and min(differences) < -arguments.tolerance:
+                faults.append(f"{group} {figure}: the model is {-min(differences):.1f} ps below the block")
+            if not late and max(differences) > arguments.tolerance:
+                faults.append(f"{group} {figure}: the model is {max(differences):.1f} ps above the block")
         clock = members[0][1]
         table.write(
             "\t".join(
