@@ -21,23 +21,26 @@ views-release-1.1`` writes the rest into its views folder (``make views`` does t
 release 1.2, in build/eco_balance/flow). make writes a view again whenever that database or the view's script changes.
 Only the sensor's views are committed, in views/ of the repository.
 
-===========  ============================  ==============================================  =====================
-View         File                          Rests on                                        Read back in
-===========  ============================  ==============================================  =====================
-Layout       ``final.gds``                 the kit's cell layouts, with empty SRAM and     KLayout, against the
-                                           sensor cells                                    LEF
-Abstract     ``views/olkhon_rat.lef``      pins and grid of the database, every layer      OpenROAD, block
-                                           blocked                                         placed in a wrapper
-Timing, SS   ``views/olkhon_rat_ss.lib``   SS libraries, extracted parasitics, built       OpenROAD, in the
-                                           clock tree                                      same wrapper
-Timing, FF   ``views/olkhon_rat_ff.lib``   the same at FF                                  the same
-Netlist      ``views/olkhon_rat.v``        the database without physical-only cells        OpenSTA
-Parasitics   ``views/olkhon_rat_ss.spef``  OpenRCX with the kit's extraction rules         OpenSTA, per corner
+===========  =================================  ==============================================  =====================
+View         File                               Rests on                                        Read back in
+===========  =================================  ==============================================  =====================
+Layout       ``final.gds``                      the kit's cell layouts, with empty SRAM and     KLayout, against the
+                                                sensor cells                                    LEF
+Abstract     ``views/olkhon_rat.lef``           pins and grid of the database, every layer      OpenROAD, block
+                                                blocked                                         placed in a wrapper
+Timing, SS   ``views/olkhon_rat_ss.lib``        SS libraries, extracted parasitics, built       OpenROAD, in the same
+                                                clock tree                                      wrapper
+Timing, FF   ``views/olkhon_rat_ff.lib``        the same at FF                                  the same
+Early, SS    ``views/olkhon_rat_ss_early.lib``  the SS model with the early clock-to-output in  the same, as the
+                                                its output tables                               minimum library
+Early, FF    ``views/olkhon_rat_ff_early.lib``  the same at FF                                  the same
+Netlist      ``views/olkhon_rat.v``             the database without physical-only cells        OpenSTA
+Parasitics   ``views/olkhon_rat_ss.spef``       OpenRCX with the kit's extraction rules         OpenSTA, per corner
              ``views/olkhon_rat_ff.spef``
-Constraints  ``views/olkhon_rat.sdc``      the functional mode, with the built clock tree  OpenSTA
-Sensor       ``thermal_sensor*``           the project's own LEF and Liberty at SS, TT     with the block
-                                           and FF
-===========  ============================  ==============================================  =====================
+Constraints  ``views/olkhon_rat.sdc``           the functional mode, with the built clock tree  OpenSTA
+Sensor       ``thermal_sensor*``                the project's own LEF and Liberty at SS, TT     with the block
+                                                and FF
+===========  =================================  ==============================================  =====================
 
 Each view is read back once in the tool that uses it, by its own script under scripts/ (``views_gds.py``,
 ``views_abstract.tcl``, ``views_netlist.tcl``), and ``views_compare.py`` holds the model's port timing against the
@@ -82,12 +85,20 @@ have no arcs either. The clock pins carry the tree's insertion delay as clock tr
 ``write_timing_model`` sets the constraints' port delays, loads and derates aside while it builds the model. The
 models therefore carry neither the 5% OCV derate nor the 10% derate of the single-view cells, and integration
 applies its own. The command's output tables take the driver's delay at the block's whole net load off each figure
-and add its delay at the table's load back, which drops the block's own output wire. The flow therefore times
-every output again at each load of the table, with the block's parasitics and without the derate, and writes those
-figures into the model's output tables (flow/model_outputs.py). Each output has one clock-to-output arc, which is
-its late figure. The block's early figure is smaller, by up to 397 ps at SS on ``dec_ready``, so a hold check at
-the top level against the model is optimistic by that much. The run record "Hand-off views read back" lists this
-by port, and the top level should keep that margin on the block's outputs or time them with the netlist.
+and add its delay at the table's load back, which drops the block's own output wire, and it times outputs on their
+late paths alone. The flow therefore times every output again at each load of the table, on its late and on its
+early path, with the block's parasitics and without the derate (flow/model_outputs.py). The late figures go into
+the corner's model and the early ones into the early model beside it, which is otherwise the same model under the
+library name ``olkhon_rat_ss_early`` or ``olkhon_rat_ff_early``. An output's early figure lies below its late one
+by the spread of the paths that reach it, over 100 ps at FF on ``dec_ready`` and ``dsp_valid``, whose late paths
+start at flops far from the pin (run views_early). The top level therefore times setup against the corner's model
+and hold against its early model. In OpenSTA and OpenROAD that is::
+
+    read_liberty -max olkhon_rat_ff.lib
+    read_liberty -min olkhon_rat_ff_early.lib
+
+Both models carry the same input arcs. The run record "Hand-off views read back" compares both with the block's
+own timing, port by port.
 
 Some outputs reach their pin from a buffer well inside the block. In run closure_full, the routed database that
 release 1.1 starts from, ``dsp_uop_valid[0]`` has a BUFx2 driving 18 fF of wire with 74 ps of wire delay, and its
@@ -184,8 +195,8 @@ Ports                                                        Clock       Share  
 
 The shares count from the mean clock arrival at the block's registers. For ``core_clk`` that arrival is 329 ps
 after the clock pin at SS and 190 ps at FF, and for ``apb_pclk`` 238 ps and 141 ps (``make metrics``). The models
-state each port's own setup, hold and clock-to-output figure against the clock pin, and the run record "Hand-off
-views read back" compares them with the block's timing.
+state each port's own setup and hold figure and its late and early clock-to-output against the clock pin, and the
+run record "Hand-off views read back" compares them with the block's timing.
 
 Clocks and resets
 -----------------

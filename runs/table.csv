@@ -39,3 +39,4 @@ eco_balance_k,9baa159,eco_detail_route,olkhon_rat_balance,-15.5,,0.8,610,635,,,,
 eco_balance_l,9339b83,eco_detail_route,olkhon_rat_balance,-689.2,,-125.3,124,0,,,,reshaped patch; new cells spread with the 19 squares of 1850 release pins or more closed; 2379 cells added; 14 moved; 2875 changed nets routed among kept release wires to 0 markers in 10 passes (981 s at 12 threads); extracted setup -689.2 ps on the E logic into the quota copy flops and hold -125.3 ps on new counter flops' scan inputs; release map read path +10.8 ps; first release ECO round repaired setup only to -651.6 ps with 372 hold buffers and its router stalled at 3967 markers; stopped
 eco_balance_m,dc43788,eco_detail_route,olkhon_rat_balance,-562.2,,-152.3,263,0,,,,run eco_balance_l with new flops and cells whose pins centre on a closed square kept at their pins' centres and chain neighbours on the new flop's own clock leaf; 2142 cells added; 22 moved; 2572 changed nets routed among kept wires to 0 markers in 10 passes; extracted setup -562.2 ps on E logic and hold -152.3 ps on new counter flops' D inputs; 299 slew violators; first release ECO round repaired setup to -454.2 ps with 350 hold buffers; its router stopped three times on pins without access and its fourth start went 25975 to 16789 markers in 9 passes; stopped
 eco_balance_m_probe,5872315,eco_detail_route,olkhon_rat_balance,-698.2,,-39.9,253,0,,,,scratch probe on run eco_balance_m: the 37 new flops on existing clock gates stood beside their gate's nearest release flop before the spread; new counter flops 13.5 um from their clock leaf instead of 58 to 88 um; 2105 cells added; 14 moved; routed with the committed route stage in scratch to 0 markers in 9 passes; extracted setup -698.2 ps on E logic; hold -39.9 ps; 213 slew violators with no clock pin among them; release map read path -26.8 ps
+views_early,dadfe0d,views,olkhon_rat,,,,,,,,,"release 1.1's final database rebuilt from an empty build folder with 12 threads (eco_second +4.3 ps setup and +4.0 ps hold as closure_second); early models written beside the SS and FF models; views-check 0 failed; late and early clock-to-output within 0.2 ps of the block at SS and FF; the late model given as the early model fails on 16 output groups, worst dsp_valid +113.3 ps and dec_ready +98.3 ps at FF"

@@ -281,3 +281,65 @@ at SS and FF (views_check: 0 failed). The early figures and the resets are liste
 
 On the views of run closure_second (release 1.1), ``make views-check`` again failed nothing, with every late
 clock-to-output within 0.2 ps of the block at SS and FF.
+
+Early output models (run views_early, commit dadfe0d)
+-----------------------------------------------------
+
+Until this run each output of both models had one clock-to-output arc, the late one, because ``write_timing_model``
+and the model stage's own timing at each load used late paths alone. A top level that times hold at FF against
+the FF model then sees every output later than the block can switch it. We first tried a second ``rising_edge``
+arc on each output pin, marked ``min_delay_flag``, in the same model. OpenSTA kept only the first of the two arcs
+for both late and early paths (a test library gave 304.4 ps on both), so that form is not read as meant. A
+separate library loaded as the minimum library is read correctly (104.4 ps early and 304.4 ps late on the same
+test library), and that is the form we took.
+
+The model stage now times every output at each load of the table on its early path as well as its late one and
+writes the early model beside each corner's model, ``olkhon_rat_ss_early.lib`` and ``olkhon_rat_ff_early.lib``.
+It is the corner's model with the early figures in the output tables and its own library name. The read-back
+changed with it:
+
+- ``views_abstract.tcl`` loads the corner's model with ``read_liberty -max`` and the early model with ``-min``, as
+  a top level would, and checks the early model's ports too.
+- ``views_compare.py`` holds each output's early figure against the block's early arrival and fails where the
+  model is later, and holds the early model's input hold arcs like the late model's. Its tolerance went from 5 ps
+  to 1 ps, since every figure now lands within 0.2 ps.
+- A new bad view, the corner's model given as the early model, must fail the comparison at FF.
+
+The final database is release 1.1's, rebuilt from an empty build folder on this machine with
+``make final gds views-release-1.1 power-sources FLOW_THREADS=12``. The ECO stage's report read setup +4.3 ps and
+hold +4.0 ps with 10 cells added and 2 threshold swaps, the figures of run closure_second, and the netlist
+read-back gave setup +4.3 ps at SS and hold +4.0 ps at FF, so this is the same database. ``make
+views-check-release-1.1`` then ran in 19 minutes and ended ``views_check: 0 failed``::
+
+    PASS early_lib_ports: olkhon_rat_ff_early.lib has the 423 ports of the netlist, directions alike
+    pass compare_ss
+    pass compare_ff
+    pass views_early_model_late_outputs: FAIL apb_prdata clock to output, early: the model is 8.0 ps above the block
+    INFO wrapper_hold_ps: worst slack -66.2, no repair in the wrapper
+
+The bad view failed on 16 output groups, worst on ``dsp_valid`` (113.3 ps) and ``dec_ready`` (98.3 ps) at FF. The
+same comparison at SS gives 194.4 ps and 162.5 ps. These are the amounts by which the delivered models overstated
+the block's earliest output edge. Each is the worst bit of the group, model less block, at the constraints' 8 fF.
+
+=========================  ============  ============  ============  ============  ===================
+Outputs (worst bit)        Late, model   Late, block   Early, model  Early, block  Late model as early
+=========================  ============  ============  ============  ============  ===================
+``dec_ready`` at FF        427.7         427.7         323.3         323.3         +98.3
+``dsp_valid`` at FF        428.0         428.0         311.6         311.7         +113.3
+``dsp_src_tag`` at FF      279.1         279.1         216.4         216.5         +11.7
+``scan_out`` at FF         373.2         373.3         285.9         285.9         +13.1
+``dec_ready`` at SS        763.4         763.4         555.9         555.9         +162.5
+``dsp_valid`` at SS        754.0         754.1         542.2         542.3         +194.4
+=========================  ============  ============  ============  ============  ===================
+
+Figures are in ps from the clock pin, under the model's conditions. The early model agrees with the block to 0.2
+ps at every output of both corners, as the late model does, and both models' input arcs agree to 0.1 ps.
+
+To see that the wrapper's hold check reads the early model, we ran the FF wrapper once more in scratch with the
+late model in place of the early one (``VIEWS_ROUTE=0``). Its worst hold path, from ``dsp_src_tag[28]`` into its
+wrapper flop, read -54.9 ps against -66.2 ps with the early model: the early arcs reach the top level's hold check.
+The wrapper has no hold repair, so neither figure says more than that.
+
+What was not run: the ECO level's views, since the ECO has no final database (``make views`` writes them with the
+same stage once it has one). The sensor's own Liberty, written from the specification's 400 ps clock-to-out,
+keeps its single arc. It is an input view of the block, not a model of it. No chip-level timing was run against the new models.

@@ -113,8 +113,8 @@ added on top (122.7 of the 131.5 mW). FF hold meets its limit with no room: +0.0
 
 Closed since release 1.0 (run closure_full, SIGNOFF OPEN with two items pending): the two end-of-line
 markers at a log SRAM's pins, and the clock slew of 93.5 ps at TT on two registers that the tree builder had hung on
-trunk nets. The Liberty models now carry each output's clock-to-output as the block times it at every load, where
-they were up to 33 ps early before (runs/views_readback.rst).
+trunk nets. Each corner's Liberty model carries every output's late clock-to-output as the block times it at every
+load, and the early model beside it the early one (runs/views_readback.rst, run views_early).
 
 Every flow stage runs with 8 threads unless `FLOW_THREADS` says otherwise. Runs repeat exactly only at the same
 count, and closure_full used 12.
@@ -176,12 +176,17 @@ needed.
 `make views-release-1.1` writes the LEF abstract, the netlist, Liberty and SPEF at SS and FF (one corner per
 session) and the SDC of each mode from release 1.1's final database, and `make gds` the GDS. `make views` and
 `make views-check` do the same for the ECO's final database, which release 1.2 will hand off, and fail until it
-exists. The models' output tables are timed again at each load with the block's parasitics, since
-`write_timing_model` leaves the block's own output wire out of them. `make views-check-release-1.1` reads each view
-back in the tool that uses it: LEF and Liberty in OpenROAD with the block placed in a small wrapper, the netlist and
-SPEF in OpenSTA, the GDS in KLayout against the LEF, and the same on bad views, which must fail. What the views rest
-on and how the block is to be placed and fed are in the integration notes (doc/integration.rst), and the sensor's
-placement and the IR drop at its pins in doc/sensor.rst.
+exists. The models' output tables are timed again at each load with the block's parasitics, on late paths for
+each corner's model and on early paths for the early model beside it (`olkhon_rat_ss_early.lib`,
+`olkhon_rat_ff_early.lib`). A top level times setup against a corner's model and hold against its early model,
+which it loads as the minimum library. `make views-check-release-1.1` reads each view back in the tool that uses it:
+LEF and both models in OpenROAD with the block placed in a small wrapper, the netlist and SPEF in OpenSTA, the GDS
+in KLayout against the LEF, and the models' port timing against the block's own, late and early, within 1 ps. It
+also runs bad views, which must fail, among them the corner's model given as the early model. Release 1.1's layout
+is that of commit 70aad7b, and its early models come from the current flow on the same final database (run
+views_early: every figure within 0.2 ps of the block, `views_check: 0 failed`). What the views rest on and how the
+block is to be placed and fed are in the integration notes (doc/integration.rst), and the sensor's placement and
+the IR drop at its pins in doc/sensor.rst.
 
 ## Layout of the repository
 
