@@ -245,17 +245,19 @@ group can therefore wait a few cycles while the free tags sit in fewer than four
 the buffer gains a tag from every bank that holds one in each cycle, so with at least eight tags free beyond those
 of the groups taken and not yet renamed, the tags on offer admit a new group within nine cycles.
 
-A retirement sampled at edge *E* counts in admission and in the occupancy from *E* + 3, or from *E* + 4 when the
-retired destinations take more than two log words. Their old tags enter the free list over the following cycles
-and are given out again 8 or more edges after *E*. While a flush walk of the thread runs
-("Flush timing"), its retirements wait, and a further flush of the thread restarts the walk, so a run of flushes
+The log reads a thread's retired destinations two log words a cycle, in order, starting at *E* + 3 for a
+retirement sampled at edge *E*. The retirement counts in admission and in the occupancy from the cycle in which its
+last word is read. That cycle is *E* + 3 for up to two words and *E* + 4 for three or four, and later while earlier
+retirements of the thread are still being read. Its old tags enter the free list over the following cycles and
+are given out again 8 or more edges after *E*. While a flush walk of the thread runs ("Flush timing"), its
+retirements wait, and a further flush of the thread restarts the walk, so a run of flushes
 can hold a retirement back for many cycles (50 cycles in one case of six flushes to one snapshot, 6 cycles apart).
 
 Renaming never refuses an admitted group, so nothing behind admission stalls. With both threads alternating,
 four destinations a group, dispatch always ready and retirement keeping up, the engine takes and dispatches a group
 of four uops in every cycle: 4 uops per cycle sustained with ``NUM_PREGS`` of 224 or more. At 192 and 208 the single
-refill per bank costs up to 2%. One thread alone can also be taken in every cycle. A group taken at edge *E* is
-offered on ``dsp_*`` from edge *E* + 2.
+refill per bank costs up to 2%. One thread alone can also be taken in every cycle, with the same allowance at
+192 and 208. A group taken at edge *E* is offered on ``dsp_*`` from edge *E* + 2.
 
 ``dec_ready`` is low while the core domain's reset is active and in the cycle after a flush edge of the thread.
 
@@ -282,8 +284,10 @@ correct-path group waits for the thread's own retirement.
 When the thread's quota was full before the flush and the flush frees enough of it, the group is taken at *E3* and
 dispatched at *E6*, a latency of 6, which is the limit. In the flush cycle admission still reserves for a group at
 *E1* while the thread's ready flop is high, although none can be taken then. A flush that leaves 61 or 62 log pairs
-or 63 snapshots of the thread in use therefore takes 6 when ``dec_ready[t]`` was high in the cycle before the flush
-edge, and 5 otherwise. With 63 or 64 log pairs or 64 snapshots left in use, no group of the thread can be admitted
+or 63 snapshots of the thread in use therefore takes 6 when the thread's compares passed in the cycle before the
+flush edge, so that its ready flop is high in the flush cycle, and 5 otherwise. With that many in use and nothing
+taken, the ready flop alternates, and it is high in the flush cycle when ``dec_ready[t]`` was low in the cycle
+before the flush edge. With 63 or 64 log pairs or 64 snapshots left in use, no group of the thread can be admitted
 until a retirement of the thread frees one. The limit of 6 also holds with the free list empty apart from the
 squashed tags, provided QUOTA0 + QUOTA1 is at most ``NUM_PREGS`` - 132, so that four tags always stay outside the
 quotas. The reset values meet that rule.
@@ -341,10 +345,12 @@ core_rst_n     32 core cycles  Map, free list, log, snapshots, pipeline and outp
                                domain loaded before that can arrive first. The APB domain's registers keep their
                                values. STATUS[0] reads 0.
 apb_presetn    8 APB cycles    The APB registers take their reset values and ``apb_pready`` is low. The core keeps
-                               its quota pair while the APB domain is in reset and receives the reset pair within
-                               3 APB cycles plus 4 core cycles after the pin rises. Until the first new counter
-                               set arrives, 9 APB cycles after the pin rises, a read of the counters returns a set
-                               that the core sent before the reset ended. The core domain runs on.
+                               its quota pair while the APB domain is in reset, apart from a pair written before
+                               the reset whose handshake is under way, which can still arrive. It receives the
+                               reset pair within 3 APB cycles plus 4 core cycles after the pin rises. Until the
+                               first new counter set arrives, 9 APB cycles after the pin rises, a read of the
+                               counters returns a set that the core sent before the reset ended. The core domain
+                               runs on.
 =============  ==============  =================================================================================
 
 The lengths cover the two synchronizer edges, one cycle of internal reset in which every register and clock gate
