@@ -149,7 +149,7 @@ This runs, and counts, the checks that CI runs on every landing:
   the four-state run on the patched RTL (`make xcheck-balance`), and the ECO's cone proof on two pairs that
   differ, one feeding the other's cone, which must prove neither (`make eco-balance-cones-case`).
 
-It took 18 minutes 47 seconds on a clean clone at commit e76298c with an empty HOME and nothing else running (18
+It took 17 minutes 25 seconds on a clean clone at commit c321e1f with an empty HOME and nothing else running (18
 passed, 0 failed), 14 minutes 41 seconds at commit 5872315 beside a 12-thread ECO round, and 20 minutes 22 seconds
 at commit d279dbc beside a 12-thread routing run, which is over the 20 minutes it is held to. `make bench`
 runs the twelve bench runs alone in about a minute; it also compiles in tb/olkhon_rat_sram_probe.sv, which checks the
