@@ -245,12 +245,12 @@ group can therefore wait a few cycles while the free tags sit in fewer than four
 the buffer gains a tag from every bank that holds one in each cycle, so with at least eight tags free beyond those
 of the groups taken and not yet renamed, the tags on offer admit a new group within nine cycles.
 
-The log reads a thread's retired destinations two log words a cycle, in order, starting at *E* + 3 for a
-retirement sampled at edge *E*. The retirement counts in admission and in the occupancy from the cycle in which its
-last word is read. That cycle is *E* + 3 for up to two words and *E* + 4 for three or four, and later while earlier
-retirements of the thread are still being read. Its old tags enter the free list over the following cycles and
-are given out again 8 or more edges after *E*. While a flush walk of the thread runs ("Flush timing"), its
-retirements wait, and a further flush of the thread restarts the walk, so a run of flushes
+The log reads a thread's retired destinations two log words a cycle, in order, starting at *E* + 3 for a retirement
+sampled at edge *E*. Each destination counts in admission and in the occupancy from the cycle in which its word is
+read. The first two words of a retirement therefore count from *E* + 3 and its third and fourth from *E* + 4, or
+later while earlier retirements of the thread are still being read. A retirement's old tags enter the free list
+over the following cycles and are given out again 8 or more edges after *E*. While a flush walk of the thread runs
+("Flush timing"), its retirements wait, and a further flush of the thread restarts the walk, so a run of flushes
 can hold a retirement back for many cycles (50 cycles in one case of six flushes to one snapshot, 6 cycles apart).
 
 Renaming never refuses an admitted group, so nothing behind admission stalls. With both threads alternating,
